@@ -2,7 +2,7 @@
 package smc_pkg;
 
   // SIZING
-  localparam int ROT_CORDICS = 2;       // rotation CORDICs per engine
+  localparam int ROT_CORDICS = 1;       // rotation CORDICs per engine
 
   // ARRAY
   localparam int CLIENTS = 4;
