@@ -1,0 +1,190 @@
+Design review
+=============
+
+Before design work the plan was reviewed by working concrete cases through
+it. Each finding below came with its failing case, and the plan was fixed
+before it became the specification. Rows SR-1 to SR-4 are later cases found by
+reading the plan, with their fixes.
+
+Bench runs are named by their plusargs. ``make model`` runs the model's own
+checks. Status is the state of the check that covers the row, and results are
+added as the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 27 11 24 20 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Back-to-back soundings of 256 tones at R = 2 with tone = bank address.
+       Reports arrive client by client, so the next sounding's client 0
+       trails the engines and the other clients wait behind it. The engines
+       idle about 16,000 cycles per sounding (313 to 320 cycles per tone
+       against 256).
+     - Breaks the tone rate
+     - Rotating slot map: each sounding is stored in the entries the previous
+       one frees, in freeing order, with the pair set by the digit sum so a
+       tone stays in eight banks. Pacing on the load frontier, dispatch by a
+       free-running counter.
+     - ``make model`` (no entry overwritten before it is loaded, every tone
+       in eight banks, 512/R per tone at a constant count, turnaround
+       figure). ``+test=workload`` (``tone_cycles``), ``+test=mixed``
+       (turnaround).
+     - planned, not yet run
+   * - DR-2
+     - Four interleaved client QRs need four 8x8 Q (128 words) plus working
+       matrices against 64 words in ``u_qacc``. At R = 3 one Q read port runs
+       short (688 reads in 683 cycles).
+     - Breaks the tone rate or the engine outline
+     - Two clients in flight, which ``u_qacc`` holds. The engine's cycle
+       schedule and storage map come before its RTL, and R is chosen only
+       where the schedule fits.
+     - ``make model`` (engine schedule). ``+test=workload`` on RTL and
+       netlists (cycles per tone).
+     - planned, not yet run
+   * - DR-3
+     - ``prec_tready`` low for one cycle. With ready registered on both sides
+       of a partition boundary, the engine learns of it a cycle late and
+       drops or repeats a beat. On ``wr_`` a lost column leaves the previous
+       sounding's V in the bank, unflagged.
+     - Breaks function
+     - Credits on every stream that crosses a partition boundary.
+     - ``+test=backpressure``, every output word compared.
+     - planned, not yet run
+   * - DR-4
+     - Tones 0 and 1 load at once. The engine master has no index and the
+       slot is broadcast, so two engines request one bank in one cycle.
+     - Breaks function
+     - Engine e's ``rd_slot`` is (slot + 2e) mod 8.
+     - Assertion in the top RTL, active in every bench run. Output
+       comparison in every run.
+     - planned, not yet run
+   * - DR-5
+     - A column is 256 bits and ``u_vbuf`` takes 64 a cycle. A request every
+       cycle needs 1,536 bits of staging, and a request every 4 cycles
+       reaches two banks only, so the load hangs.
+     - Breaks function or adds 1,500 flops
+     - At most one request every 5 cycles (coprime with 8): eight banks in
+       40 cycles through one 256-bit holding register.
+     - ``+test=workload`` (all columns of every tone compared,
+       ``read_latency_min`` and ``read_latency_max``).
+     - planned, not yet run
+   * - DR-6
+     - A 285 um height with 82 + 77 + 82 um of partitions flush at the
+       corners leaves 22 um channels. With 12 um channels and no inset the
+       height is 266 um and the ratio 1.34.
+     - Blocks the floorplan check
+     - Partitions 10 um in from the die edges. Outline derived from the
+       measured parts at RTL freeze, longer side at most 1.3 times the
+       shorter.
+     - Floorplan check in CI (channels, insets, aspect ratio, square
+       partitions, utilization).
+     - planned, not yet run
+   * - DR-7
+     - Engines start 32 cycles apart and stay in step, so tones leave as 32,
+       32, 32 and 928 cycles apart. A check of each interval against 512/R
+       fails with the rate met.
+     - Fails the bench with the rate met
+     - ``tone_cycles`` is the mean interval over at least two back-to-back
+       soundings, boundary included.
+     - ``+test=workload`` and the tone rate goal.
+     - planned, not yet run
+   * - DR-8
+     - Client 2's ``rpt_tlast`` after tone 99 of 256 stops its write pointer,
+       so tones 100 to 255 never dispatch and the next sounding stalls.
+       Counting tones from the header instead misreads the next header as
+       angles.
+     - Deadlock or lasting corruption
+     - A report is closed at exactly the configured tone count: missing tones
+       filled, surplus beats dropped, client index from the header, a
+       missing client closed and filled. Error status and ``irq``, never a
+       stall.
+     - ``+test=malformed``: truncated, overlong, missing and out-of-order
+       reports, each followed by a good sounding.
+     - planned, not yet run
+   * - DR-9
+     - Core reset during a long ``prec_tready`` stall. The output register
+       sits behind a closed clock gate, gets no edge for its synchronous
+       reset, and ``prec_tvalid`` stays high. A dropped tone's beat then
+       leaves.
+     - Breaks the reset rule
+     - Every clock gate opens while its domain is in reset.
+     - ``+test=core_reset`` (reset during an output stall). Four-state
+       simulation after reset.
+     - planned, not yet run
+   * - DR-10
+     - Back-to-back 1-tone soundings dispatched to engine t mod 4 all run on
+       engine 0 (1,024 cycles per tone).
+     - Breaks the tone rate
+     - Dispatch by a free-running counter carried across soundings. The
+       output mux follows it.
+     - ``+test=short``, rate checked.
+     - planned, not yet run
+   * - DR-11
+     - ``rst_n`` falls and a start write completes 3 ns later with OKAY,
+       because the APB side sees the core reset only through a two-flop
+       crossing. The core drops the request.
+     - Breaks the reset rule
+     - ``rst_n`` is also synchronized into ``pclk`` as the core-in-reset
+       flag, which refuses ``CTRL.ENABLE`` = 1. ENABLE is a level that the
+       core reset leaves alone, so a write completed before the flag is set
+       is kept and acts when the reset ends.
+     - ``+test=apb`` (``CTRL`` write as ``rst_n`` falls, then refused while
+       STATUS[0] is 1).
+     - planned, not yet run
+   * - DR-12
+     - A bank row draws 24 mW over 149 x 84 um (1.9 W/mm2). Scaling a
+       measured ASAP7 case gives 1.56% to 3.2% at the top alone against a
+       1.5% share, with no M7 straps.
+     - Blocks the top's IR check
+     - M7 straps over the bank rows and the strip, bumps modeled as pad
+       footprints, the 2% split as 1.7% top and 0.3% per partition, and an
+       IR run on the floorplanned top before the outline freezes.
+     - Sign-off IR check at every level. Early IR run recorded under
+       ``runs/``.
+     - planned, not yet run
+   * - SR-1
+     - A reset synchronizer asserts asynchronously, and flops with a
+       synchronous reset sample its output as data. A reset edge close to a
+       ``clk`` edge reaches some flops a cycle before others and can split a
+       burst.
+     - Breaks the reset rule
+     - Two ordinary flops after each reset synchronizer, in its own domain,
+       so assertion is synchronous too.
+     - ``+test=core_reset`` (reset placed just before a ``clk`` edge in
+       mid-burst), ``+test=apb_reset``. Crossing check on the netlist.
+     - planned, not yet run
+   * - SR-2
+     - After a core reset alone, the rest of a report the reset interrupted
+       is parsed as a new report, its angles read as a header.
+     - Breaks function
+     - An in-report flag at the west input, cleared at ``rpt_tlast`` or when
+       both resets are low and kept through a core reset alone. The rest of
+       a cut report is discarded up to its ``rpt_tlast``.
+     - ``+test=interrupted``. ``+test=core_reset`` (report in the first cycle
+       after the reset).
+     - planned, not yet run
+   * - SR-3
+     - One late report (after its sounding was closed as missing a client)
+       opens a false sounding of one client, which shifts every later
+       sounding.
+     - Breaks function
+     - Reports are grouped by the header's sounding token. A report of the
+       sounding just closed is dropped with STALE.
+     - ``+test=malformed`` (late report of a closed sounding).
+     - planned, not yet run
+   * - SR-4
+     - The output mux drains the engines in order. Without an output buffer
+       an engine that finishes out of turn stalls until its turn, which
+       halves the tone rate.
+     - Breaks the tone rate
+     - Finished precoders wait inside the engine, which goes on with its
+       next tone (see :doc:`engine`).
+     - ``+test=workload`` (``tone_cycles``), ``+test=backpressure`` (long
+       output stalls).
+     - planned, not yet run
