@@ -328,7 +328,7 @@ An access completes with ``apb_pslverr`` and changes nothing in these cases:
 
 * any address not in the table, including addresses that are not word aligned,
 * a write to a read-only register,
-* a write to TONES with [8:0] equal to 0 or above 256,
+* a write to TONES of a value equal to 0 or above 256 (all 32 bits compared),
 * a write to CTRL with [0] set while STATUS[0] is set.
 
 Unused bits read 0 and are ignored on writes. STATUS[1] is the OR of the

@@ -67,7 +67,7 @@ module smc_top_regs
   assign mapped = hit_id | hit_ctrl | hit_tones | hit_status | hit_error | hit_mask
                 | hit_clear | hit_latency | hit_cordics;
   assign read_only = hit_id | hit_status | hit_latency | hit_cordics;
-  assign bad_tones = hit_tones & ((apb_pwdata[8:0] == 9'd0) | (apb_pwdata[8:0] > 9'd256));
+  assign bad_tones = hit_tones & ((apb_pwdata == 32'd0) | (apb_pwdata > 32'd256));
   assign bad_start = hit_ctrl & apb_pwdata[0] & core_in_reset;
   assign fault = ~mapped | (apb_pwrite & (read_only | bad_tones | bad_start));
 
