@@ -1,4 +1,4 @@
-// Deliberate fault for the four-state check: irq leaves a register that no reset clears.
+// Deliberate fault for the four-state check, with irq from a register that no reset clears.
 module smc_top_irq_open
   import smc_pkg::*;
 (
