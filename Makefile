@@ -1,0 +1,153 @@
+FLOW_HOME ?= /opt/orfs/flow
+LEVEL ?= smc_engine
+PARTITIONS = smc_engine smc_expander
+LEVELS = $(PARTITIONS) smc_top
+
+FLOW_DIR = $(CURDIR)/flow
+FLOW_OUT ?= build/flow
+B = $(FLOW_OUT)/$(LEVEL)
+LIB_CACHE ?= build/flow/platform
+
+include flow/config.mk
+include flow/$(LEVEL).cfg
+
+RTL_FILES = rtl/smc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard $(addsuffix /*.sv,$(RTL_DIRS))))
+SS_LIBS := $(patsubst $(LIB_DIR)/%.gz,$(LIB_CACHE)/%,$(patsubst $(LIB_DIR)/%.lib,$(LIB_CACHE)/%.lib,$(SS_LIBS)))
+FF_LIBS := $(patsubst $(LIB_DIR)/%.gz,$(LIB_CACHE)/%,$(patsubst $(LIB_DIR)/%.lib,$(LIB_CACHE)/%.lib,$(FF_LIBS)))
+SS_FLOP_LIB := $(patsubst $(LIB_DIR)/%,$(LIB_CACHE)/%,$(SS_FLOP_LIB))
+STAGE_DIR = $(CURDIR)/$(B)
+
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+STAMP = python3 flow/scripts/stamp.py
+
+# Every level starts from a clean environment, since all settings are exported.
+# Command-line settings still reach it through MAKEFLAGS.
+SUBMAKE = env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$(FLOW_HOME)" MAKEFLAGS="$$MAKEFLAGS" $(MAKE) --no-print-directory
+SCRIPTS = flow/scripts
+
+.EXPORT_ALL_VARIABLES:
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth floorplan pdn gplace ci-place place views image run clean-level FORCE
+
+all:
+	$(SUBMAKE) place views image LEVEL=smc_engine FLOW_OUT=$(FLOW_OUT)
+	$(SUBMAKE) place views image LEVEL=smc_expander FLOW_OUT=$(FLOW_OUT)
+	$(SUBMAKE) place image LEVEL=smc_top FLOW_OUT=$(FLOW_OUT)
+
+# LEVEL SHORTHANDS
+# make smc_engine-place is make place LEVEL=smc_engine.
+define level_shorthand
+$(1)-%:
+	$$(SUBMAKE) $$* LEVEL=$(1) FLOW_OUT=$$(FLOW_OUT)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_shorthand,$(level))))
+
+# MODEL
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+gplace ci-place: $(B)/4_gplace.odb
+place: $(B)/5_place.odb $(B)/reports/5_place_shift.rpt
+image: $(B)/$(LEVEL).png
+
+$(B) $(B)/logs $(LIB_CACHE):
+	mkdir -p $@
+
+# PLATFORM COPIES
+# Liberty files are unpacked once, since ABC reads no compressed files.
+$(LIB_CACHE)/%.lib: | $(LIB_CACHE)
+	@if [ -f $(LIB_DIR)/$*.lib.gz ]; then gzip -dc $(LIB_DIR)/$*.lib.gz > $@.tmp; else cp $(LIB_DIR)/$*.lib $@.tmp; fi
+	@mv $@.tmp $@
+
+# PARTITION VIEWS
+# The top reads each partition's abstract and timing models, rebuilt first.
+ifeq ($(LEVEL),smc_top)
+PARTITION_VIEWS = $(foreach part,$(PARTITIONS),$(FLOW_OUT)/$(part)/views/$(part).lef $(FLOW_OUT)/$(part)/views/$(part).ss.lib $(FLOW_OUT)/$(part)/views/$(part).ff.lib)
+partition-views: FORCE
+	$(foreach part,$(PARTITIONS),$(SUBMAKE) views LEVEL=$(part) FLOW_OUT=$(FLOW_OUT) &&) true
+$(PARTITION_VIEWS): partition-views
+endif
+
+# SYNTH
+$(B)/1_synth.stamp: FORCE $(RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script flow/config.mk | $(B)/logs
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section SYNTH --files $(RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.script flow/config.mk
+
+$(B)/1_synth.v: $(B)/1_synth.stamp $(SS_LIBS) $(SS_FLOP_LIB)
+	yosys -q -l $(B)/logs/1_synth.log -c $(SCRIPTS)/synth.tcl
+	python3 $(SCRIPTS)/vt_share.py $(B)/1_synth.v.tmp > $(B)/synth_vt.txt
+	mv $(B)/1_synth.v.tmp $@
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(B)/1_synth.v $(SCRIPTS)/open.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan.py $(SCRIPTS)/scan.py $(SCRIPTS)/taps.tcl flow/config.mk $(PARTITION_VIEWS)
+$(B)/2_floorplan.stamp: FORCE $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section FLOORPLAN --section SYNTH --files $(FLOORPLAN_INPUTS)
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.stamp
+	$(OPENROAD) -log $(B)/logs/2_1_outline.log $(SCRIPTS)/floorplan.tcl
+	$(OPENROAD_PYTHON) $(SCRIPTS)/floorplan.py $(B)/2_1_outline.odb $(B)/2_2_macros.odb > $(B)/logs/2_2_macros.log 2>&1 || (cat $(B)/logs/2_2_macros.log; false)
+	$(OPENROAD_PYTHON) $(SCRIPTS)/scan.py swap $(B)/2_2_macros.odb $(B)/2_3_scan.odb > $(B)/logs/2_3_scan.log 2>&1 || (cat $(B)/logs/2_3_scan.log; false)
+	$(OPENROAD) -log $(B)/logs/2_4_taps.log $(SCRIPTS)/taps.tcl
+
+# PDN
+PDN_INPUTS = $(B)/2_floorplan.odb $(SCRIPTS)/open.tcl $(SCRIPTS)/$(PDN_SCRIPT)
+$(B)/3_pdn.stamp: FORCE $(PDN_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PDN --files $(PDN_INPUTS)
+
+$(B)/3_pdn.odb: $(B)/3_pdn.stamp
+	$(OPENROAD) -log $(B)/logs/3_pdn.log $(SCRIPTS)/$(PDN_SCRIPT)
+
+# GLOBAL PLACEMENT
+# The stage ends with the checks that CI holds every landing to.
+GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/checks.tcl
+$(B)/4_gplace.stamp: FORCE $(GPLACE_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section SCAN --files $(GPLACE_INPUTS)
+
+$(B)/4_gplace.odb: $(B)/4_gplace.stamp
+	$(OPENROAD) -log $(B)/logs/4_1_gplace.log $(SCRIPTS)/global_place.tcl
+	$(OPENROAD_PYTHON) $(SCRIPTS)/scan.py stitch $(B)/4_1_gplace.odb $(B)/4_2_stitched.odb > $(B)/logs/4_2_stitch.log 2>&1 || (cat $(B)/logs/4_2_stitch.log; false)
+	$(OPENROAD) -log $(B)/logs/4_3_checks.log $(SCRIPTS)/checks.tcl
+
+# DETAILED PLACEMENT AND REPAIR
+PLACE_INPUTS = $(B)/4_gplace.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/detail_place.tcl
+$(B)/5_place.stamp: FORCE $(PLACE_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --files $(PLACE_INPUTS)
+
+$(B)/5_place.odb: $(B)/5_place.stamp
+	$(OPENROAD) -log $(B)/logs/5_place.log $(SCRIPTS)/detail_place.tcl
+
+# SHIFT MODE REPORT
+SHIFT_INPUTS = $(B)/5_place.odb $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/shift_report.tcl
+$(B)/5_shift.stamp: FORCE $(SHIFT_INPUTS)
+	@$(STAMP) $@ --files $(SHIFT_INPUTS)
+
+$(B)/reports/5_place_shift.rpt: $(B)/5_shift.stamp
+	$(OPENROAD) -log $(B)/logs/5_shift.log $(SCRIPTS)/shift_report.tcl
+
+# VIEWS
+# Abstract and timing models of a placed partition, one corner per session.
+VIEWS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/views.tcl
+$(B)/views.stamp: FORCE $(VIEWS_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section VIEWS --files $(VIEWS_INPUTS)
+
+views: $(B)/views/$(LEVEL).lef $(B)/views/$(LEVEL).ss.lib $(B)/views/$(LEVEL).ff.lib
+$(B)/views/$(LEVEL).lef $(B)/views/$(LEVEL).ss.lib $(B)/views/$(LEVEL).ff.lib &: $(B)/views.stamp $(FF_LIBS)
+	mkdir -p $(B)/views
+	VIEW_CORNER=ss $(OPENROAD) -log $(B)/logs/views_ss.log $(SCRIPTS)/views.tcl
+	VIEW_CORNER=ff $(OPENROAD) -log $(B)/logs/views_ff.log $(SCRIPTS)/views.tcl
+
+# PICTURE
+# The GUI has no display here, so the picture is drawn from the database directly.
+$(B)/$(LEVEL).png: $(B)/5_place.odb $(SCRIPTS)/image.py
+	$(OPENROAD_PYTHON) $(SCRIPTS)/image.py $< $@ 600 > $(B)/logs/image.log 2>&1
+
+# One command in the flow's environment, for debugging a step
+run:
+	$(COMMAND)
+
+clean-level:
+	rm -rf $(B)
+
+FORCE:

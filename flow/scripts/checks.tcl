@@ -1,0 +1,99 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+set failures {}
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "CHECK FAILED: $message"
+}
+
+# CONSTRAINTS
+read_db $stage_dir/4_2_stitched.odb
+read_corner_libs ss
+if {[catch {setup_timing} message]} {
+  fail "constraints: $message"
+}
+setup_layers
+estimate_parasitics -placement
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [utl::teeStringEnd]
+foreach line [split $setup_log "\n"] {
+  if {[regexp -nocase {warning|error|unconstrained|no clock|loop} $line]} {
+    fail "check_setup: $line"
+  }
+}
+
+# MACROS
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  # SRAMs sit on the placement grid, hardened partitions on the manufacturing grid and the tracks.
+  if {[[$inst getMaster] getName] in $::env(MACRO_NAMES)} {
+    if {([$box xMin] - [$core xMin]) % $site_width != 0 || ([$box yMin] - [$core yMin]) % $row_height != 0} {
+      fail "macro $name is off the placement grid"
+    }
+  } elseif {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    fail "partition $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set rect [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$rect xMax] && [$rect xMin] < [$box xMax] && [$box yMin] < [$rect yMax] && [$rect yMin] < [$box yMax]} {
+      fail "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# SUPPLIES
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+if {$unconnected > 10} {
+  fail "$unconnected supply pins unconnected in all"
+}
+foreach net {VDD VSS} {
+  # Cells are not legal yet, so only the grid and fixed instances are traced.
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    fail "power grid $net: $message"
+  }
+}
+
+report_stage 4_gplace
+if {[llength $failures] > 0} {
+  puts "[llength $failures] placement checks failed"
+  exit 1
+}
+puts "Placement checks passed"
+save_stage 4_gplace.odb

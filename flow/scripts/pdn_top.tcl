@@ -1,0 +1,49 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+read_db $stage_dir/2_floorplan.odb
+
+# SUPPLIES
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, M5 and M6 straps over the top's own cells and the banks,
+# M7 straps across the die, and an M8 and M9 mesh that is fed from the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The deck wants wider via spacing above M6 than pdngen's default arrays give.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANKS
+# Their supply pins are M4 straps, crossed here by M5 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(BANK_MASTER) \
+  -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# PARTITIONS
+# Their M6 supply pins are reached from the M8 mesh and the M7 straps by stacked vias.
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells [list $::env(ENGINE_MASTER) $::env(EXPANDER_MASTER)] -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 3_pdn.odb
