@@ -637,11 +637,24 @@ module smc_tb;
     int first_tones;
     int lat_min;
     int lat_max;
+    longint intake_start;
+    longint intake;
     real interval;
     logic [31:0] data;
     configure(seg(0, 4));
     send(0, segments - 1);
     expect_out(0, segments - 1);
+
+    // The first sounding after reset writes without waiting, so the expander takes its reports,
+    // offered in every cycle, at one client-tone per 32 cycles or faster.
+    intake_start = cycle;
+    waiting_for = "reports of the first sounding";
+    wait_taken(rpt_stop(0));
+    intake = cycle - intake_start;
+    $display("first sounding: %0d report beats taken in %0d cycles", rpt_stop(0), intake);
+    if (intake > 32 * 4 * seg(0, 4))
+      fail($sformatf("first sounding's reports took %0d cycles, more than 32 per client-tone (%0d)",
+                     intake, 32 * 4 * seg(0, 4)));
     wait_output("workload");
 
     // rate over the soundings after the first, with the boundary from the first
@@ -882,10 +895,14 @@ module smc_tb;
 
   task automatic run_short();
     int cordics;
+    int paced;
     real interval;
+    paced = segments;
+    for (int s = segments - 1; s >= 0 && seg(s, 9) != 0; s--)
+      paced = s;
     configure(seg(0, 4));
-    send(0, segments - 1);
-    expect_out(0, segments - 1);
+    send(0, paced - 1);
+    expect_out(0, paced - 1);
     wait_output("short soundings");
     wait_quiet(1000);
     read_cordics(cordics);
@@ -894,6 +911,19 @@ module smc_tb;
     if (interval > 512.0 / cordics)
       fail($sformatf("1-tone soundings leave every %0.2f cycles, more than 512/R = %0.2f", interval, 512.0 / cordics));
     check_error(0, 0, "short soundings");
+
+    // paced soundings, each sent its stated number of cycles after the one before
+    if (paced < segments) begin
+      expect_out(paced, segments - 1);
+      for (int s = paced; s < segments; s++) begin
+        wait_cycles(seg(s, 9));
+        send(s, s);
+      end
+      wait_output("paced short soundings");
+      wait_quiet(1000);
+      $display("paced soundings: %0d tones", (prec_stop(segments - 1) - prec_start(paced)) / 32);
+      check_error(0, 0, "paced short soundings");
+    end
   endtask
 
   task automatic run_mixed();
