@@ -13,6 +13,7 @@ include flow/$(LEVEL).cfg
 
 RTL_FILES = rtl/smc_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard $(addsuffix /*.sv,$(RTL_DIRS))))
 SS_LIBS := $(patsubst $(LIB_DIR)/%.gz,$(LIB_CACHE)/%,$(patsubst $(LIB_DIR)/%.lib,$(LIB_CACHE)/%.lib,$(SS_LIBS)))
+TT_LIBS := $(patsubst $(LIB_DIR)/%.gz,$(LIB_CACHE)/%,$(patsubst $(LIB_DIR)/%.lib,$(LIB_CACHE)/%.lib,$(TT_LIBS)))
 FF_LIBS := $(patsubst $(LIB_DIR)/%.gz,$(LIB_CACHE)/%,$(patsubst $(LIB_DIR)/%.lib,$(LIB_CACHE)/%.lib,$(FF_LIBS)))
 SS_FLOP_LIB := $(patsubst $(LIB_DIR)/%,$(LIB_CACHE)/%,$(SS_FLOP_LIB))
 STAGE_DIR = $(CURDIR)/$(B)
@@ -65,7 +66,7 @@ $(LIB_CACHE)/%.lib: | $(LIB_CACHE)
 # PARTITION VIEWS
 # The top reads each partition's abstract and timing models, rebuilt first.
 ifeq ($(LEVEL),smc_top)
-PARTITION_VIEWS = $(foreach part,$(PARTITIONS),$(FLOW_OUT)/$(part)/views/$(part).lef $(FLOW_OUT)/$(part)/views/$(part).ss.lib $(FLOW_OUT)/$(part)/views/$(part).ff.lib)
+PARTITION_VIEWS = $(foreach part,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(FLOW_OUT)/$(part)/views/$(part)$(view)))
 partition-views: FORCE
 	$(foreach part,$(PARTITIONS),$(SUBMAKE) views LEVEL=$(part) FLOW_OUT=$(FLOW_OUT) &&) true
 $(PARTITION_VIEWS): partition-views
@@ -79,6 +80,7 @@ $(B)/1_synth.v: $(B)/1_synth.stamp $(SS_LIBS) $(SS_FLOP_LIB)
 	yosys -q -l $(B)/logs/1_synth.log -c $(SCRIPTS)/synth.tcl
 	python3 $(SCRIPTS)/vt_share.py $(B)/1_synth.v.tmp > $(B)/synth_vt.txt
 	mv $(B)/1_synth.v.tmp $@
+	ln -sf 1_synth.v $(B)/synth.v
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(B)/1_synth.v $(SCRIPTS)/open.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan.py $(SCRIPTS)/scan.py $(SCRIPTS)/taps.tcl flow/config.mk $(PARTITION_VIEWS)
@@ -101,7 +103,7 @@ $(B)/3_pdn.odb: $(B)/3_pdn.stamp
 
 # GLOBAL PLACEMENT
 # The stage ends with the checks that CI holds every landing to.
-GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/checks.tcl
+GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/checks.tcl $(PARTITION_VIEWS)
 $(B)/4_gplace.stamp: FORCE $(GPLACE_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section SCAN --files $(GPLACE_INPUTS)
 
@@ -111,7 +113,7 @@ $(B)/4_gplace.odb: $(B)/4_gplace.stamp
 	$(OPENROAD) -log $(B)/logs/4_3_checks.log $(SCRIPTS)/checks.tcl
 
 # DETAILED PLACEMENT AND REPAIR
-PLACE_INPUTS = $(B)/4_gplace.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/detail_place.tcl
+PLACE_INPUTS = $(B)/4_gplace.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/detail_place.tcl $(PARTITION_VIEWS)
 $(B)/5_place.stamp: FORCE $(PLACE_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --files $(PLACE_INPUTS)
 
@@ -119,7 +121,7 @@ $(B)/5_place.odb: $(B)/5_place.stamp
 	$(OPENROAD) -log $(B)/logs/5_place.log $(SCRIPTS)/detail_place.tcl
 
 # SHIFT MODE REPORT
-SHIFT_INPUTS = $(B)/5_place.odb $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/shift_report.tcl
+SHIFT_INPUTS = $(B)/5_place.odb $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/shift_report.tcl $(PARTITION_VIEWS)
 $(B)/5_shift.stamp: FORCE $(SHIFT_INPUTS)
 	@$(STAMP) $@ --files $(SHIFT_INPUTS)
 
@@ -132,11 +134,13 @@ VIEWS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/views
 $(B)/views.stamp: FORCE $(VIEWS_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section VIEWS --files $(VIEWS_INPUTS)
 
-views: $(B)/views/$(LEVEL).lef $(B)/views/$(LEVEL).ss.lib $(B)/views/$(LEVEL).ff.lib
-$(B)/views/$(LEVEL).lef $(B)/views/$(LEVEL).ss.lib $(B)/views/$(LEVEL).ff.lib &: $(B)/views.stamp $(FF_LIBS)
+VIEW_FILES = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(B)/views/$(LEVEL)$(view))
+views: $(VIEW_FILES)
+$(VIEW_FILES) &: $(B)/views.stamp $(TT_LIBS) $(FF_LIBS)
 	mkdir -p $(B)/views
-	VIEW_CORNER=ss $(OPENROAD) -log $(B)/logs/views_ss.log $(SCRIPTS)/views.tcl
-	VIEW_CORNER=ff $(OPENROAD) -log $(B)/logs/views_ff.log $(SCRIPTS)/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) -log $(B)/logs/views_slow.log $(SCRIPTS)/views.tcl
+	VIEW_CORNER=typical $(OPENROAD) -log $(B)/logs/views_typical.log $(SCRIPTS)/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(B)/logs/views_fast.log $(SCRIPTS)/views.tcl
 
 # PICTURE
 # The GUI has no display here, so the picture is drawn from the database directly.

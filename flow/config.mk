@@ -16,6 +16,7 @@ CELL_LEFS = $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_22012
 LIB_GROUPS = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)_$(1),$(group))))
 SS_LIBS = $(call corner_libs,SS)
+TT_LIBS = $(call corner_libs,TT)
 FF_LIBS = $(call corner_libs,FF)
 SS_FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
