@@ -427,16 +427,16 @@ module tb_engine;
     end
     $display("FIGURE move_waits_for_load %0d", quiet_waits);
     $display("FIGURE load_held_for_move %0d", held_requests);
-    $display("FIGURE read_latency_min %0d", lat_min_seen);
-    $display("FIGURE read_latency_max %0d", lat_max_seen);
+    $display("read latency least %0d", lat_min_seen);
+    $display("read latency largest %0d", lat_max_seen);
     if (lat_min_seen != lat_max_seen || int'(lat_max_seen) != latency + 1) begin
       fail($sformatf("latency figures %0d to %0d, expected %0d", lat_min_seen, lat_max_seen, latency + 1));
     end
     if (errors != 0) begin
-      $display("FAIL engine: %0d errors", errors);
+      $display("BENCH FAIL engine: %0d errors", errors);
       $fatal(1, "FAIL");
     end
-    $display("PASS engine");
+    $display("BENCH PASS");
     $finish;
   end
 
