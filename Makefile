@@ -30,7 +30,7 @@ SCRIPTS = flow/scripts
 .EXPORT_ALL_VARIABLES:
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan pdn gplace ci-place place views image run clean-level FORCE
+.PHONY: all synth floorplan pdn gplace ci-place place cts route gds views image image-routed run clean-level FORCE
 
 all:
 	$(SUBMAKE) place views image LEVEL=smc_engine FLOW_OUT=$(FLOW_OUT)
@@ -45,14 +45,19 @@ $(1)-%:
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_shorthand,$(level))))
 
-# MODEL
+# MODEL AND CHECKS
+include checks.mk
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 pdn: $(B)/3_pdn.odb
 gplace ci-place: $(B)/4_gplace.odb
 place: $(B)/5_place.odb $(B)/reports/5_place_shift.rpt
+cts: $(B)/6_cts.odb $(B)/reports/6_cts_func_ss.metrics
+route: $(B)/final.odb $(B)/final.spef $(B)/reports/7_route_func_ss.metrics
+gds: $(B)/final.gds
 image: $(B)/$(LEVEL).png
+image-routed: $(B)/$(LEVEL)_routed.png
 
 $(B) $(B)/logs $(LIB_CACHE):
 	mkdir -p $@
@@ -128,13 +133,66 @@ $(B)/5_shift.stamp: FORCE $(SHIFT_INPUTS)
 $(B)/reports/5_place_shift.rpt: $(B)/5_shift.stamp
 	$(OPENROAD) -log $(B)/logs/5_shift.log $(SCRIPTS)/shift_report.tcl
 
+# TIMING REPORTS
+# Each mode at each corner in a session of its own: the stage's report name, its database, other settings.
+timing_reports = $(foreach mode,func shift,$(foreach corner,ss ff,REPORT_NAME=$(1) REPORT_ODB=$(2) REPORT_MODE=$(mode) REPORT_CORNER=$(corner) $(3) $(OPENROAD) -log $(B)/logs/$(1)_$(mode)_$(corner).log $(SCRIPTS)/timing_report.tcl &&)) true
+REPORT_INPUTS = $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl $(FF_LIBS)
+
+# CLOCK TREE AND REPAIR
+# The tree, then setup at the slow corner and hold at the fast one in functional mode, then shift hold.
+CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
+$(B)/6_cts.stamp: FORCE $(CTS_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section CTS --files $(CTS_INPUTS)
+
+$(B)/6_cts.odb: $(B)/6_cts.stamp $(FF_LIBS)
+	$(OPENROAD) -log $(B)/logs/6_1_tree.log $(SCRIPTS)/cts.tcl
+	REPAIR_MODE=func $(OPENROAD) -log $(B)/logs/6_2_func.log $(SCRIPTS)/cts_repair.tcl
+	REPAIR_MODE=shift $(OPENROAD) -log $(B)/logs/6_3_shift.log $(SCRIPTS)/cts_repair.tcl
+
+$(B)/reports/6_cts_func_ss.metrics: $(B)/6_cts.odb $(REPORT_INPUTS)
+	$(call timing_reports,6_cts,6_cts.odb)
+
+# ROUTING
+# Global routing stops the stage on any overflow. Extraction works on a copy of the database.
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+ROUTE_INPUTS = $(B)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/route.tcl $(PARTITION_VIEWS)
+$(B)/7_route.stamp: FORCE $(ROUTE_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section ROUTE --files $(ROUTE_INPUTS)
+
+$(B)/final.odb: $(B)/7_route.stamp
+	$(OPENROAD) -log $(B)/logs/7_1_route.log $(SCRIPTS)/route.tcl
+
+$(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.odb $(SCRIPTS)/route_outputs.tcl $(RCX_RULES)
+	$(OPENROAD) -log $(B)/logs/7_2_extract.log $(SCRIPTS)/route_outputs.tcl
+
+$(B)/reports/7_route_func_ss.metrics: $(B)/final.spef $(REPORT_INPUTS)
+	$(call timing_reports,7_route,final.odb,REPORT_SPEF=final.spef)
+
+# GDS
+# KLayout finds the LEFs relative to the DEF's folder, so its technology file is written beside the DEF.
+# A DEF streamed from elsewhere would lose its vias with a warning only.
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ifeq ($(LEVEL),smc_top)
+PARTITION_GDS = $(foreach part,$(PARTITIONS),$(FLOW_OUT)/$(part)/final.gds)
+endif
+$(B)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(PARTITION_VIEWS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) --reference-dir $(B) --use-relative-paths
+
+$(B)/final.gds: $(B)/final.def $(B)/klayout.lyt $(CELL_GDS) $(PARTITION_GDS)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" \
+	  -rd seal_file="" -rd out_file=$(B)/final.tmp.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/8_gds.log 2>&1 || (tail -20 $(B)/logs/8_gds.log; false)
+	mv $(B)/final.tmp.gds $@
+
 # VIEWS
-# Abstract and timing models of a placed partition, one corner per session.
-VIEWS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/views.tcl
+# Abstract, timing models, netlist and parasitics of a routed partition, one corner per session.
+VIEWS_INPUTS = $(B)/final.odb $(B)/final.spef $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/views.tcl
 $(B)/views.stamp: FORCE $(VIEWS_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section VIEWS --files $(VIEWS_INPUTS)
 
-VIEW_FILES = $(foreach view,.lef _slow.lib _typical.lib _fast.lib,$(B)/views/$(LEVEL)$(view))
+VIEW_FILES = $(foreach view,.lef _slow.lib _typical.lib _fast.lib .v .spef,$(B)/views/$(LEVEL)$(view))
 views: $(VIEW_FILES)
 $(VIEW_FILES) &: $(B)/views.stamp $(TT_LIBS) $(FF_LIBS)
 	mkdir -p $(B)/views
@@ -146,6 +204,9 @@ $(VIEW_FILES) &: $(B)/views.stamp $(TT_LIBS) $(FF_LIBS)
 # The GUI has no display here, so the picture is drawn from the database directly.
 $(B)/$(LEVEL).png: $(B)/5_place.odb $(SCRIPTS)/image.py
 	$(OPENROAD_PYTHON) $(SCRIPTS)/image.py $< $@ 600 > $(B)/logs/image.log 2>&1
+
+$(B)/$(LEVEL)_routed.png: $(B)/final.odb $(SCRIPTS)/image.py
+	$(OPENROAD_PYTHON) $(SCRIPTS)/image.py $< $@ 600 > $(B)/logs/image_routed.log 2>&1
 
 # One command in the flow's environment, for debugging a step
 run:

@@ -541,8 +541,28 @@ def leakage_report(tones=64, seed=11):
 
 
 if __name__ == "__main__":
+    import argparse
+    import sys
+
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--budget", type=int, default=None, help="cycles per tone allowed (default 2,048/R)")
+    parser.add_argument("--leakage-db", type=float, default=-55.0, help="worst fixed-point leakage allowed")
+    options = parser.parse_args()
+
     result = schedule(1)
-    print("cycles_per_tone", result["cycles_per_tone"], "of", result["budget"])
+    budget = result["budget"] if options.budget is None else options.budget
+    print("cycles_per_tone", result["cycles_per_tone"], "of", budget)
     print("rotation_cordic_busy", result["unit_busy_cycles"])
-    for key, value in leakage_report().items():
+    report = leakage_report()
+    for key, value in report.items():
         print(key, round(value, 5) if isinstance(value, float) else value)
+
+    failures = []
+    if result["cycles_per_tone"] > budget:
+        failures.append(f"schedule takes {result['cycles_per_tone']} cycles per tone, over {budget}")
+    if report["fixed_worst_db"] > options.leakage_db:
+        failures.append(f"worst leakage {report['fixed_worst_db']:.1f} dB, over {options.leakage_db} dB")
+    for failure in failures:
+        print("FAIL", failure)
+    print("FAIL" if failures else "PASS")
+    sys.exit(1 if failures else 0)
