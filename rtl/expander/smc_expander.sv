@@ -40,6 +40,11 @@ module smc_expander
   logic        wr_credit_q;
   logic [8:0]  cfg_tones_q;
   logic        cfg_enable_q;
+  logic        rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   always_ff @(posedge clk) begin
     rpt_data_q <= rpt_data;
@@ -48,7 +53,7 @@ module smc_expander
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       rpt_valid_q <= 1'b0;
       wr_credit_q <= 1'b0;
       cfg_enable_q <= 1'b0;
@@ -95,7 +100,7 @@ module smc_expander
 
   smc_expander_rbuf_ctrl u_rbuf_ctrl (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_q),
     .beat_valid     (rpt_valid_q),
     .beat_data      (rpt_data_q),
     .beat_last      (rpt_last_q),
@@ -130,7 +135,7 @@ module smc_expander
 
   smc_expander_parser u_parser (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_q),
     .word_available   (word_available),
     .word_read        (word_read),
     .word_valid       (word_valid),
@@ -167,7 +172,7 @@ module smc_expander
 
   smc_expander_rebuild u_rebuild (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_q),
     .scan_en          (scan_en),
     .stage_beat_write (stage_beat_write),
     .stage_beat_index (stage_beat_index),
@@ -194,7 +199,7 @@ module smc_expander
   // WRITE PORT
   smc_expander_write u_write (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .scan_en       (scan_en),
     .col_valid     (col_valid),
     .col_column    (col_column),
@@ -217,7 +222,7 @@ module smc_expander
 
   // STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       sts_busy <= 1'b0;
       sts_soundings <= '0;
     end else begin
