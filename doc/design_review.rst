@@ -7,8 +7,9 @@ before it became the specification. Rows SR-1 to SR-4 are later cases found by
 reading the plan, with their fixes.
 
 Bench runs are named by their plusargs. ``make model`` runs the model's own
-checks. Status is the state of the check that covers the row, and results are
-added as the runs are made.
+checks. Status is the state of the check that covers the row, from the bench,
+mutant and placement runs recorded in the runs folder (trial netlist, RTL only;
+no netlist or routed run has been made yet).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ added as the runs are made.
        in eight banks, 512/R per tone at a constant count, turnaround
        figure). ``+test=workload`` (``tone_cycles``), ``+test=mixed``
        (turnaround).
-     - planned, not yet run
+     - passed: model proof, ``tone_cycles`` 495.19 at R = 1 (limit 512)
    * - DR-2
      - Four interleaved client QRs need four 8x8 Q (128 words) plus working
        matrices against 64 words in ``u_qacc``. At R = 3 one Q read port runs
@@ -46,7 +47,7 @@ added as the runs are made.
        where the schedule fits.
      - ``make model`` (engine schedule). ``+test=workload`` on RTL and
        netlists (cycles per tone).
-     - planned, not yet run
+     - passed on RTL: schedule 1,876, engine RTL 1,980 of 2,048 cycles; netlist not run
    * - DR-3
      - ``prec_tready`` low for one cycle. With ready registered on both sides
        of a partition boundary, the engine learns of it a cycle late and
@@ -55,7 +56,7 @@ added as the runs are made.
      - Breaks function
      - Credits on every stream that crosses a partition boundary.
      - ``+test=backpressure``, every output word compared.
-     - planned, not yet run
+     - passed on RTL
    * - DR-4
      - Tones 0 and 1 load at once. The engine master has no index and the
        slot is broadcast, so two engines request one bank in one cycle.
@@ -63,7 +64,7 @@ added as the runs are made.
      - Engine e's ``rd_slot`` is (slot + 2e) mod 8.
      - Assertion in the top RTL, active in every bench run. Output
        comparison in every run.
-     - planned, not yet run
+     - passed on RTL, assertion never fired
    * - DR-5
      - A column is 256 bits and ``u_vbuf`` takes 64 a cycle. A request every
        cycle needs 1,536 bits of staging, and a request every 4 cycles
@@ -73,7 +74,7 @@ added as the runs are made.
        40 cycles through one 256-bit holding register.
      - ``+test=workload`` (all columns of every tone compared,
        ``read_latency_min`` and ``read_latency_max``).
-     - planned, not yet run
+     - passed on RTL, latency 4 on every engine
    * - DR-6
      - A 285 um height with 82 + 77 + 82 um of partitions flush at the
        corners leaves 22 um channels. With 12 um channels and no inset the
@@ -84,7 +85,7 @@ added as the runs are made.
        shorter.
      - Floorplan check in CI (channels, insets, aspect ratio, square
        partitions, utilization).
-     - planned, not yet run
+     - passed at placement: insets 10.0 um, channels 11.9 um, ratio 1.13
    * - DR-7
      - Engines start 32 cycles apart and stay in step, so tones leave as 32,
        32, 32 and 928 cycles apart. A check of each interval against 512/R
@@ -93,7 +94,7 @@ added as the runs are made.
      - ``tone_cycles`` is the mean interval over at least two back-to-back
        soundings, boundary included.
      - ``+test=workload`` and the tone rate goal.
-     - planned, not yet run
+     - passed on RTL
    * - DR-8
      - Client 2's ``rpt_tlast`` after tone 99 of 256 stops its write pointer,
        so tones 100 to 255 never dispatch and the next sounding stalls.
@@ -106,7 +107,7 @@ added as the runs are made.
        stall.
      - ``+test=malformed``: truncated, overlong, missing and out-of-order
        reports, each followed by a good sounding.
-     - planned, not yet run
+     - passed on RTL
    * - DR-9
      - Core reset during a long ``prec_tready`` stall. The output register
        sits behind a closed clock gate, gets no edge for its synchronous
@@ -116,7 +117,7 @@ added as the runs are made.
      - Every clock gate opens while its domain is in reset.
      - ``+test=core_reset`` (reset during an output stall). Four-state
        simulation after reset.
-     - planned, not yet run
+     - passed on RTL
    * - DR-10
      - Back-to-back 1-tone soundings dispatched to engine t mod 4 all run on
        engine 0 (1,024 cycles per tone).
@@ -124,7 +125,7 @@ added as the runs are made.
      - Dispatch by a free-running counter carried across soundings. The
        output mux follows it.
      - ``+test=short``, rate checked.
-     - planned, not yet run
+     - passed on RTL, 419.6 cycles per 1-tone sounding
    * - DR-11
      - ``rst_n`` falls and a start write completes 3 ns later with OKAY,
        because the APB side sees the core reset only through a two-flop
@@ -136,7 +137,7 @@ added as the runs are made.
        is kept and acts when the reset ends.
      - ``+test=apb`` (``CTRL`` write as ``rst_n`` falls, then refused while
        STATUS[0] is 1).
-     - planned, not yet run
+     - passed on RTL, with the refusal from the fourth pclk edge
    * - DR-12
      - A bank row draws 24 mW over 149 x 84 um (1.9 W/mm2). Scaling a
        measured ASAP7 case gives 1.56% to 3.2% at the top alone against a
@@ -147,7 +148,7 @@ added as the runs are made.
        IR run on the floorplanned top before the outline freezes.
      - Sign-off IR check at every level. Early IR run recorded under
        ``runs/``.
-     - planned, not yet run
+     - open: the early IR run is not done yet
    * - SR-1
      - A reset synchronizer asserts asynchronously, and flops with a
        synchronous reset sample its output as data. A reset edge close to a
@@ -158,7 +159,7 @@ added as the runs are made.
        so assertion is synchronous too.
      - ``+test=core_reset`` (reset placed just before a ``clk`` edge in
        mid-burst), ``+test=apb_reset``. Crossing check on the netlist.
-     - planned, not yet run
+     - passed on RTL
    * - SR-2
      - After a core reset alone, the rest of a report the reset interrupted
        is parsed as a new report, its angles read as a header.
@@ -168,7 +169,7 @@ added as the runs are made.
        a cut report is discarded up to its ``rpt_tlast``.
      - ``+test=interrupted``. ``+test=core_reset`` (report in the first cycle
        after the reset).
-     - planned, not yet run
+     - passed on RTL
    * - SR-3
      - One late report (after its sounding was closed as missing a client)
        opens a false sounding of one client, which shifts every later
@@ -177,7 +178,7 @@ added as the runs are made.
      - Reports are grouped by the header's sounding token. A report of the
        sounding just closed is dropped with STALE.
      - ``+test=malformed`` (late report of a closed sounding).
-     - planned, not yet run
+     - passed on RTL; a report two or more soundings late is not caught
    * - SR-4
      - The output mux drains the engines in order. Without an output buffer
        an engine that finishes out of turn stalls until its turn, which
@@ -187,4 +188,4 @@ added as the runs are made.
        next tone (see :doc:`engine`).
      - ``+test=workload`` (``tone_cycles``), ``+test=backpressure`` (long
        output stalls).
-     - planned, not yet run
+     - passed on RTL

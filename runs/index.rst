@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per level and run. Slack is at SS with 5% derates and 28 ps setup
+uncertainty, ideal clocks before the tree. Hold, overflow and DRC are given
+once the run reaches the stage that measures them. Area is the standard-cell
+area after the stage, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`trial-netlist`
+     - smc_engine
+     - detailed placement
+     - +75.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,911
+   * - :doc:`trial-netlist`
+     - smc_expander
+     - detailed placement
+     - +29.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,179
+   * - :doc:`trial-netlist`
+     - smc_top
+     - detailed placement
+     - +21.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,158 (87,088 with banks and partitions)
+
+.. toctree::
+   :hidden:
+
+   trial-netlist
