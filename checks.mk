@@ -5,7 +5,7 @@ CI_OUT = build/ci
 SIGNOFF_JOBS ?= 5
 
 .PHONY: model ci ci-function ci-flow ci-early ci-checks floorplan-check floorplan-check-fault
-.PHONY: four-state four-state-fault scan-flush scan-flush-cut scan-flush-bypass
+.PHONY: ir-early four-state four-state-fault scan-flush scan-flush-cut scan-flush-bypass
 
 # MODEL
 # The slot-map proof, the engine schedule and the generator's own rule checks.
@@ -77,3 +77,10 @@ scan-flush-bypass:
 	@$(PYTHON) scripts/scan_flush.py --level $(LEVEL) --test tests/cases/scan_flush/bypass_flop.recipe > $(CHECKS)/scan_flush_bypass.log 2>&1; \
 	status=$$?; cat $(CHECKS)/scan_flush_bypass.log; \
 	test $$status -ne 0 && grep -q '^problem: chain 2 scan_out differs' $(CHECKS)/scan_flush_bypass.log
+
+# EARLY IR DROP
+# Static drop of a placed grid at the planned macro loads; run with LEVEL=smc_top.
+IR_EARLY_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/ir_early.tcl
+ir-early: $(B)/reports/ir_early.rpt
+$(B)/reports/ir_early.rpt: $(IR_EARLY_INPUTS)
+	$(OPENROAD) -log $(B)/logs/ir_early.log $(SCRIPTS)/ir_early.tcl

@@ -1,6 +1,9 @@
 Runs
 ====
 
+Records: :doc:`trial-netlist` (bench, mutants, synthesis and placement of every
+level) and :doc:`ir-early` (static IR drop of the placed top grid).
+
 One row per level and run. Slack is at SS with 5% derates and 28 ps setup
 uncertainty, ideal clocks before the tree. Hold, overflow and DRC are given
 once the run reaches the stage that measures them. Area is the standard-cell
@@ -50,3 +53,4 @@ area after the stage, macros excluded.
    :hidden:
 
    trial-netlist
+   ir-early
