@@ -202,3 +202,90 @@ Estimated and unchecked
   5 mW lower than on the placed grid.
 - No voltage map was written: ``save_image`` crashed in batch mode, and with
   ``-gui`` on the offscreen platform it failed to write the file (GUI-0078).
+
+Grid fix
+--------
+
+The top's grid now follows the proposal above. In ``flow/scripts/pdn_top.tcl``
+the M8 and M9 straps (1.6 um) are at a 10 um pitch per rail and the M9 offset
+is 1.26 um, so VDD straps lie on x = 5 + 10k um and VSS straps on
+x = 1.8 + 10k um. The M7 straps (0.544 um) are at a 5.4 um pitch across the
+die. The pitches and the offset are set in the PDN section of
+``flow/smc_top.cfg`` (``PDN_MESH_PITCH``, ``PDN_M9_OFFSET``,
+``PDN_M7_PITCH``). The banks' and partitions' grids and the cut pitches
+(0.078 um from M6 to M7, 0.114 um from M8 to M9) are unchanged.
+
+The ``[power]`` sources moved out of ``signoff/smc_top.toml`` into
+``signoff/smc_top.power.toml``, which ``flow/scripts/bump_sources.py`` writes
+from the database::
+
+    openroad -python -no_splash -exit flow/scripts/bump_sources.py build/pdn_dev/smc_top/5_place.odb signoff/smc_top.power.toml
+
+It models the same bumps as the IR script (16 um pads on a 50 um grid per rail
+over the whole die, VDD from 25 um and VSS from 50 um), and feeds every M9
+strap of the rail that lies wholly under a pad at five points 4 um apart. It
+stops with an error when a net has no M9 straps or a pad has no whole strap
+under it, as it does on the floorplan and on the old grid. On the new grid
+every pad has exactly one strap, 56 pads and 280 points per rail.
+
+The top was placed again with the new grid in ``build/pdn_dev``, with the
+partitions' views of ``build/flow`` (the ones the old placement used), and the
+IR script was run on it::
+
+    make run LEVEL=smc_top FLOW_OUT=build/pdn_dev COMMAND="openroad -no_init -no_splash -threads 4 -exit flow/scripts/ir_early.tcl"
+
+``reports/ir_early.rpt``::
+
+    Rail    Power mW  Drop mV   Drop %   Limit Result  Worst pin (x, y um)
+    VDD        157.3     7.70    1.222    1.7% PASS    u_engine1/VDD (354.0, 305.7)
+    VSS        157.3     7.61    1.208    1.7% PASS    u_engine2/VSS (65.6, 66.2)
+
+``check_power_grid`` finds all shapes of VDD and VSS connected on the new
+grid (PSM-0040), both after ``pdngen`` and on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Placed, old grid
+     - Placed, new grid
+     - Top's cells
+     - Banks
+     - smc_engine
+     - smc_expander
+   * - VDD
+     - 18.60 mV, 2.95%
+     - 7.70 mV, 1.22%
+     - 4.94 mV
+     - 3.72 mV
+     - 7.70 mV
+     - 6.91 mV
+   * - VSS
+     - 16.40 mV, 2.60%
+     - 7.61 mV, 1.21%
+     - 4.19 mV
+     - 3.11 mV
+     - 7.61 mV
+     - 6.61 mV
+
+The last four columns are the worst pins of each kind on the new grid. Both
+rails now pass with about 3 mV of margin, as the scratch trial predicted. The
+setup slack after placement went from 21.1 to 14.1 ps (no negative slack),
+with 93 more instances from repair.
+
+The IR script feeds every strap that a pad overlaps, so on VSS it also feeds
+the strap on x = 41.8 + 50i um, of which only 0.6 um lies under the pad. The
+sign-off sources leave that strap out. A copy of the script that feeds only
+whole straps, as the sign-off sources do, gave 7.70 mV (1.22%) on VDD and
+8.59 mV (1.36%) on VSS, still within the limit.
+
+We did not check:
+
+- DRC of the new vias and straps. It is checked only at sign-off.
+- The run with partitions rebuilt from the current sources
+  (``make place LEVEL=smc_top FLOW_OUT=build/flow_dev``) stopped in the
+  engine's routing (DPL-0050, no fillers found for RVTN) before it reached the
+  top, so the figures above use the older partition views.
+- ``signoff validate`` passes with the new file, but no sign-off IR check was
+  run on it.
+- Current density, dynamic drop and the partitions' own drop, as before.
