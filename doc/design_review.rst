@@ -148,7 +148,8 @@ no netlist or routed run has been made yet).
        IR run on the floorplanned top before the outline freezes.
      - Sign-off IR check at every level. Early IR run recorded under
        ``runs/``.
-     - open: the early IR run is not done yet
+     - passed on a placement with the denser grid: 1.22% VDD, 1.21% VSS
+       (2.95% and 2.60% before); sign-off ir not run
    * - SR-1
      - A reset synchronizer asserts asynchronously, and flops with a
        synchronous reset sample its output as data. A reset edge close to a

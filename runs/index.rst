@@ -48,6 +48,15 @@ area after the stage, macros excluded.
      - not run
      - not run
      - 4,158 (87,088 with banks and partitions)
+   * - :doc:`ir-early`
+     - smc_top, denser grid
+     - detailed placement
+     - +14.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 .. toctree::
    :hidden:

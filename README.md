@@ -27,7 +27,8 @@ the whole sign-off run are next.
 | Channels between partitions | at most 12 um | 11.9 um | trial netlist |
 | Top aspect ratio | 1:1 to 1.3:1 | 1.13:1 (419.58 x 371.52 um) | trial netlist |
 | Insertion delay, skew | 595 ps, 100 ps | not run | |
-| Static IR drop | 1.7% top, 0.3% per partition | not run | |
+| Static IR drop, top | 1.7% | 1.22% VDD, 1.21% VSS, estimated loads, placed top | early IR run |
+| Static IR drop, partitions | 0.3% | not run | |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
 
 Figures come from the sources at commit f277476 and the runs in
