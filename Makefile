@@ -169,16 +169,15 @@ $(B)/reports/7_route_func_ss.metrics: $(B)/final.spef $(REPORT_INPUTS)
 	$(call timing_reports,7_route,final.odb,REPORT_SPEF=final.spef)
 
 # GDS
-# KLayout finds the LEFs relative to the DEF's folder, so its technology file is written beside the DEF.
-# A DEF streamed from elsewhere would lose its vias with a warning only.
+# KLayout reads relative LEF paths in the technology file from the DEF's folder, and a DEF that
+# misses its LEFs loses its vias with a warning only. The paths are written out in full.
 KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ifeq ($(LEVEL),smc_top)
 PARTITION_GDS = $(foreach part,$(PARTITIONS),$(FLOW_OUT)/$(part)/final.gds)
 endif
 $(B)/klayout.lyt: $(KLAYOUT_TEMPLATE) $(PARTITION_VIEWS)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) --reference-dir $(B) --use-relative-paths
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 $(B)/final.gds: $(B)/final.def $(B)/klayout.lyt $(CELL_GDS) $(PARTITION_GDS)
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def -rd in_files="$(CELL_GDS) $(PARTITION_GDS)" \

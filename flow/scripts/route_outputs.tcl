@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+load_stage final.odb
+write_def $stage_dir/final.def.tmp
+file rename -force $stage_dir/final.def.tmp $stage_dir/final.def
+write_verilog $stage_dir/final.v.tmp
+file rename -force $stage_dir/final.v.tmp $stage_dir/final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, used at every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/final.spef.tmp
+file rename -force $stage_dir/final.spef.tmp $stage_dir/final.spef
+
+# ROUTED FIGURES
+# Utilization counts cells, taps and macros over the core, leaving out fill.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set cell_area 0.0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    set fill_area [expr {$fill_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set wire_length [expr {$wire_length + [$net getWireLength]}]
+  }
+}
+set markers 0
+set drc_report $stage_dir/reports/7_route_drc.rpt
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+lassign [count_flavours] cells slvt share
+set metrics [open $stage_dir/reports/7_route.metrics w]
+puts $metrics "instances [llength [$block getInsts]]"
+puts $metrics "standard_cells $cells"
+puts $metrics [format "slvt_share_pct %.1f" $share]
+puts $metrics [format "core_area_um2 %.1f" $core_area]
+puts $metrics [format "cell_area_um2 %.1f" $cell_area]
+puts $metrics [format "fill_area_um2 %.1f" $fill_area]
+puts $metrics [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
+puts $metrics [format "target_utilization_pct %s" $::env(CORE_UTILIZATION)]
+puts $metrics [format "wire_length_um %.0f" [ord::dbu_to_microns $wire_length]]
+puts $metrics "router_drc_markers $markers"
+close $metrics
+puts [exec cat $stage_dir/reports/7_route.metrics]
