@@ -2,7 +2,8 @@ Runs
 ====
 
 Records: :doc:`trial-netlist` (bench, mutants, synthesis and placement of every
-level) and :doc:`ir-early` (static IR drop of the placed top grid).
+level), :doc:`ir-early` (static IR drop of the placed top grid) and
+:doc:`partition-tree` (clock trees and global route of both partitions).
 
 One row per level and run. Slack is at SS with 5% derates and 28 ps setup
 uncertainty, ideal clocks before the tree. Hold, overflow and DRC are given
@@ -48,6 +49,24 @@ area after the stage, macros excluded.
      - not run
      - not run
      - 4,158 (87,088 with banks and partitions)
+   * - :doc:`partition-tree`
+     - smc_engine
+     - global route
+     - +0.3
+     - 0
+     - +7.6 (after tree)
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`partition-tree`
+     - smc_expander
+     - global route
+     - +9.9
+     - 0
+     - -1.4 (after tree)
+     - 0
+     - not run
+     - not recorded
    * - :doc:`ir-early`
      - smc_top, denser grid
      - detailed placement
@@ -63,3 +82,4 @@ area after the stage, macros excluded.
 
    trial-netlist
    ir-early
+   partition-tree
