@@ -10,9 +10,10 @@ scheduler, the output mux and the APB registers.
 
 ![Top level after placement](runs/smc_top_place.png)
 
-The design is **not signed off**. It is at the trial-netlist step: full-size
-RTL, its bench and mutants, and every level placed. Clock trees, routing and
-the whole sign-off run are next.
+The design is **not signed off**. Full-size RTL passes its bench and mutants at
+every level, every level is placed on its floorplan, and both partitions have
+clock trees and a global route with no overflow. Detailed routing, the top's
+tree and route, and the whole sign-off run are next.
 
 ## Targets
 
@@ -21,18 +22,20 @@ the whole sign-off run are next.
 | Tone interval x rotation CORDICs | at most 512 | 495.19 x 1 | bench `+test=workload`, trial netlist |
 | Read latency, every bank | equal, at most 5 | 4 on every engine | bench `+test=workload`, trial netlist |
 | Setup at SS, after placement | 0 ps | engine +75.0, expander +29.3, top +21.1 | trial netlist |
-| Hold at FF | 0 ps | not run | |
+| Setup at SS, after global route | 0 ps | engine +0.3, expander +9.9 | partition tree |
+| Hold at FF, after the tree | 0 ps | engine +7.6, expander -1.4 | partition tree |
+| Partition insertion delay at SS | plan 180 ps, equal for both types | engine 298.3, expander 307.6 | partition tree |
 | SLVT share | at most 35% | engine 20.5%, expander 16.1%, top 10.3% (synthesis) | trial netlist |
 | Utilization, square outlines | engine 54%, expander 52% | 48.7% and 47.7% at placement, before tree and repair | trial netlist |
 | Channels between partitions | at most 12 um | 11.9 um | trial netlist |
 | Top aspect ratio | 1:1 to 1.3:1 | 1.13:1 (419.58 x 371.52 um) | trial netlist |
-| Insertion delay, skew | 595 ps, 100 ps | not run | |
+| Insertion delay, skew, flat | 595 ps, 100 ps | not run | |
 | Static IR drop, top | 1.7% | 1.22% VDD, 1.21% VSS, estimated loads, placed top | early IR run |
 | Static IR drop, partitions | 0.3% | not run | |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
 
-Figures come from the sources at commit f277476 and the runs in
-[runs/](runs/index.rst). The cell counts are above the plan (engine 37,839
+Figures come from the runs in [runs/](runs/index.rst), each of which names
+its commit (f277476 for placement, 4690932 for the partition trees). The cell counts are above the plan (engine 37,839
 against 21,000, expander 28,478 against 18,000), within the locked limits.
 
 ## Layout of the repository
