@@ -51,12 +51,12 @@ area after the stage, macros excluded.
      - 4,158 (87,088 with banks and partitions)
    * - :doc:`partition-tree`
      - smc_engine
-     - global route
+     - detailed route (slack at global route)
      - +0.3
      - 0
      - +7.6 (after tree)
      - 0
-     - not run
+     - 0
      - not recorded
    * - :doc:`partition-tree`
      - smc_expander

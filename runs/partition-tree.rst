@@ -72,7 +72,17 @@ The engine's first detailed route reached 0 violations after four iterations
 (34 minutes, 164,769 um of wire) and then stopped at fill, which had been
 given fill cells of one Vt flavour only (DPL-0050). The routing was not saved
 before fill, so it was lost. The stage now saves ``7_2_droute.odb`` before
-fill and fills with all three flavours.
+fill and fills with all three flavours. The rerun, from the sources at commit
+4690932, routed the engine to M6 with the router's own count falling from
+9,612 violations after the first iteration to 3 and then 0::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 164769 um.
+
+It wrote ``final.odb`` and extracted 40,004 nets. Its timing reports, GDS,
+views and sign-off run had not finished when this record was written, and
+the expander's detailed route was still in its first iteration.
 
 Scan chain ends
 ---------------
@@ -89,4 +99,5 @@ Open
 - Insertion about 300 ps against the plan's 180 ps, and the expander's hold
   miss of 1.4 ps at FF and 87 ps of skew.
 - High hold-buffer counts, most of all in the expander.
-- Detailed route, GDS, views and sign-off of both partitions.
+- Routed timing, GDS, views and sign-off of the engine; detailed route and
+  the rest of the expander.

@@ -11,9 +11,10 @@ scheduler, the output mux and the APB registers.
 ![Top level after placement](runs/smc_top_place.png)
 
 The design is **not signed off**. Full-size RTL passes its bench and mutants at
-every level, every level is placed on its floorplan, and both partitions have
-clock trees and a global route with no overflow. Detailed routing, the top's
-tree and route, and the whole sign-off run are next.
+every level, every level is placed on its floorplan, both partitions have
+clock trees and a global route with no overflow, and the engine is detailed
+routed with no router violations. Routed timing, GDS, the expander's route,
+the top's tree and route, and the whole sign-off run are next.
 
 ## Targets
 
