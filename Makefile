@@ -140,7 +140,7 @@ REPORT_INPUTS = $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.
 
 # CLOCK TREE AND REPAIR
 # The tree, then setup at the slow corner and hold at the fast one in functional mode, then shift hold.
-CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
+CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(if $(PARTITION_MASTERS),$(SCRIPTS)/cts_trunk.tcl) $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
 $(B)/6_cts.stamp: FORCE $(CTS_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section CTS --files $(CTS_INPUTS)
 
@@ -159,11 +159,29 @@ ROUTE_INPUTS = $(B)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners
 $(B)/7_route.stamp: FORCE $(ROUTE_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section ROUTE --files $(ROUTE_INPUTS)
 
-$(B)/final.odb: $(B)/7_route.stamp
+$(B)/7_2_droute.odb: $(B)/7_route.stamp
 	$(OPENROAD) -log $(B)/logs/7_1_route.log $(SCRIPTS)/route.tcl
 
+$(B)/7_2_droute.spef: $(B)/7_2_droute.odb $(SCRIPTS)/extract.tcl $(RCX_RULES)
+	EXTRACT_ODB=7_2_droute.odb EXTRACT_SPEF=7_2_droute.spef $(OPENROAD) -log $(B)/logs/7_2_extract.log $(SCRIPTS)/extract.tcl
+
+# TIMING ECO
+# Setup and hold repair on the routed block with its extracted parasitics, one mode a session, then
+# routing of the nets that it touched. A block that meets timing passes through unchanged.
+ECO_INPUTS = $(B)/7_2_droute.odb $(B)/7_2_droute.spef $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl
+$(B)/7_3_eco.stamp: FORCE $(ECO_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section CTS --files $(ECO_INPUTS)
+
+$(B)/7_3_eco.odb: $(B)/7_3_eco.stamp $(FF_LIBS)
+	ECO_MODE=func $(OPENROAD) -log $(B)/logs/7_3_1_eco_func.log $(SCRIPTS)/eco.tcl
+	ECO_MODE=shift $(OPENROAD) -log $(B)/logs/7_3_2_eco_shift.log $(SCRIPTS)/eco.tcl
+	$(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl
+
+$(B)/final.odb: $(B)/7_3_eco.odb $(SCRIPTS)/fill.tcl
+	$(OPENROAD) -log $(B)/logs/7_4_fill.log $(SCRIPTS)/fill.tcl
+
 $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.odb $(SCRIPTS)/route_outputs.tcl $(RCX_RULES)
-	$(OPENROAD) -log $(B)/logs/7_2_extract.log $(SCRIPTS)/route_outputs.tcl
+	$(OPENROAD) -log $(B)/logs/7_5_outputs.log $(SCRIPTS)/route_outputs.tcl
 
 $(B)/reports/7_route_func_ss.metrics: $(B)/final.spef $(REPORT_INPUTS)
 	$(call timing_reports,7_route,final.odb,REPORT_SPEF=final.spef)

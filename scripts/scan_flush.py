@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = "tb/scan_flush_tb.sv"
 MACRO_MODELS = "rtl/models/*.sv"
 PARTITIONS = ["smc_engine", "smc_expander"]
-DATABASES = ["6_final.odb", "5_place.odb", "4_2_stitched.odb", "4_gplace.odb"]
+DATABASES = ["final.odb", "6_cts.odb", "5_place.odb", "4_2_stitched.odb", "4_gplace.odb"]
 LIB_GROUPS = ["AO_{vt}_SS_nldm_211120", "INVBUF_{vt}_SS_nldm_220122", "OA_{vt}_SS_nldm_211120",
               "SEQ_{vt}_SS_nldm_220123", "SIMPLE_{vt}_SS_nldm_211120"]
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}

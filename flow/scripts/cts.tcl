@@ -31,6 +31,16 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_clocks] macro clock pins taken off the tree"
 
+# Hardened partitions are clocked from a trunk of their own, built after the tree.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [env_list PARTITION_MASTERS]} {
+    set iterm [$inst findITerm $::env(CTS_CLOCK_PORT)]
+    lappend partition_clocks $iterm
+    $iterm disconnect
+  }
+}
+
 # CLOCK TREE
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -69,10 +79,29 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
+
+# Each macro gets a clock buffer of its own beside its pins, fed from the net that feeds the nearest leaf.
+# On a leaf the macro's long pin wire would clock it well after the flops of that leaf.
+set macro_pins [dict create]
 foreach iterm $macro_clocks {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set index 0
+
+# At the top the banks are fed from the partitions' trunk instead, once the tree's arrival is known.
+if {[env_list MACRO_CLOCK_FEED] eq "trunk"} {
+  set feed_macros $macro_pins
+  set macro_pins {}
+}
+dict for {name pins} $macro_pins {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+  }
   set nearest {}
   set best {}
   foreach leaf $leaves {
@@ -83,12 +112,121 @@ foreach iterm $macro_clocks {
       set nearest $leaf
     }
   }
-  foreach output [$nearest getITerms] {
-    if {[$output isOutputSignal]} {
-      $iterm connect [$output getNet]
-      puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$output getNet] getName], [ord::dbu_to_microns $best] um away"
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts "$name on [$buffer getName], fed from [$parent getName] of [$nearest getName], [ord::dbu_to_microns $best] um away"
+  incr index
+}
+
+# REGISTER TREE TRIM
+# The tree builder pads the ungated register tree with a chain of delay buffers to meet the branches behind
+# the clock gates, and the register files on its leaves then arrive last. Buffers are taken off the head of
+# that chain for as long as the spread over all sinks narrows.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
   }
+  return NULL
+}
+set port_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+set chain {}
+set net $port_net
+while {$net ne "NULL"} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+      set next [$iterm getInst]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend chain $next
+  set net [driven_net $next]
+}
+if {[llength $chain] > 0} {
+  set behind_chain [dict create]
+  set nets [list [driven_net [lindex $chain end]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend nets [driven_net $inst]
+      } else {
+        dict set behind_chain "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+  }
+  set chain_arrivals {}
+  set other_arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[catch {get_property $pin arrival_max_rise} arrival] || ![string is double -strict $arrival]} {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm ne "NULL" && [dict exists $behind_chain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      lappend chain_arrivals $arrival
+    } else {
+      lappend other_arrivals $arrival
+    }
+  }
+  set head [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+  set tail [get_property [get_pins [[lindex $chain end] getName]/Y] arrival_max_rise]
+  set step [expr {($tail - $head) / [llength $chain]}]
+  set chain_min [tcl::mathfunc::min {*}$chain_arrivals]
+  set chain_max [tcl::mathfunc::max {*}$chain_arrivals]
+  set other_min [tcl::mathfunc::min {*}$other_arrivals]
+  set other_max [tcl::mathfunc::max {*}$other_arrivals]
+  set best_count 0
+  set best_spread {}
+  for {set count 0} {$count <= [llength $chain]} {incr count} {
+    set shift [expr {$count * $step}]
+    set spread [expr {max($chain_max - $shift, $other_max) - min($chain_min - $shift, $other_min)}]
+    if {$best_spread eq "" || $spread < $best_spread - 1.0} {
+      set best_count $count
+      set best_spread $spread
+    }
+  }
+  puts [format "register tree: %d delay buffers of %.1f ps, %d sinks at %.1f to %.1f ps, %d others at %.1f to %.1f ps" \
+    [llength $chain] $step [llength $chain_arrivals] $chain_min $chain_max [llength $other_arrivals] $other_min $other_max]
+  puts [format "register tree: %d delay buffers removed, spread %.1f ps" $best_count $best_spread]
+  if {$best_count > 0} {
+    set removed [lrange $chain 0 [expr {$best_count - 1}]]
+    set last_net [driven_net [lindex $removed end]]
+    foreach iterm [$last_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+    }
+    foreach inst $removed {
+      set net [driven_net $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+if {[llength $partition_clocks] > 0} {
+  source $::env(FLOW_DIR)/scripts/cts_trunk.tcl
 }
 
 # INSERTION DELAY

@@ -222,11 +222,14 @@ def place_top(block, dbu):
     offsets = [0, bank.getWidth() + pair_channel]
     offsets += [offsets[1] + bank.getWidth() + back_gap, 0]
     offsets[3] = offsets[2] + bank.getWidth() + pair_channel
+    # The north row is also mirrored top to bottom, so that every bank's clock pin faces the strip.
     rows = [die.yMax() - inset - bank.getHeight(), die.yMin() + inset]
+    flipped = {"R0": "MX", "MY": "R180"}
     for index, inst in enumerate(banks):
         column = index % 4
         facing = "east" if column % 2 == 0 else "west"
-        inst.setOrient(orientation(pins, facing))
+        orient = orientation(pins, facing)
+        inst.setOrient(flipped[orient] if index // 4 == 0 else orient)
         x = snap_down(row_x + offsets[column], core.xMin(), site_width)
         y = snap_down(rows[index // 4], core.yMin(), row_height)
         settle(block, inst, x, y, row_height)

@@ -43,11 +43,3 @@ detailed_route \
   -verbose 1
 
 save_stage 7_2_droute.odb
-
-# FILL
-# Plain fill cells of every flavour, since each row segment takes the implant of its neighbours.
-# A decap cell dropped between finished wires can break spacing to them.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-connect_supplies
-save_stage final.odb

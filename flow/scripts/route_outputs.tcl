@@ -38,6 +38,10 @@ foreach net [$block getNets] {
 }
 set markers 0
 set drc_report $stage_dir/reports/7_route_drc.rpt
+# After an ECO that routed again, its own report holds the markers that remain.
+if {[file exists $stage_dir/reports/7_3_eco_drc.rpt]} {
+  set drc_report $stage_dir/reports/7_3_eco_drc.rpt
+}
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
   set markers [regexp -all -line {^\s*violation type} [read $handle]]

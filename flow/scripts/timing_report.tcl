@@ -28,18 +28,17 @@ report_clock_skew -hold -digits 1
 utl::redirectFileEnd
 
 # CLOCK ARRIVAL
-# Latency of every register and macro clock pin, split into flops and macros.
-set macro_names [::clock_arrival::macros]
+# Late arrival of the rising clock edge at every register and macro clock pin.
 set flops {}
 set macros {}
-dict for {clock pins} [::clock_arrival::latencies] {
-  dict for {pin corners} $pins {
-    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
-    if {[[[$pin instance] cell] name] in $macro_names} {
-      lappend macros $time
-    } else {
-      lappend flops $time
-    }
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
+  if {[catch {get_property $pin arrival_max_rise} arrival] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    continue
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $::env(MACRO_NAMES)} {
+    lappend macros $arrival
+  } else {
+    lappend flops $arrival
   }
 }
 

@@ -1,0 +1,232 @@
+# PARTITION CLOCK TRUNK
+# A buffered trunk runs from the clock pin north to the middle of the die, with a buffer every
+# CLOCK_TRUNK_STEP um and one at its end, and branches from there to the partitions' clock pins. The top's own tree is then
+# delayed at its root until its sinks meet the partitions' flops, whose latency behind the clock pin comes
+# from the partitions' timing views.
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set step [ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)]
+set die [$block getDieArea]
+set port_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+set port_box [[lindex [[$block findBTerm $::env(CTS_CLOCK_PORT)] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set trunk_count 0
+
+proc trunk_buffer {input x y} {
+  global block trunk_master trunk_count
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$trunk_count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_trunk_$trunk_count]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  incr trunk_count
+  return $output
+}
+
+# ROOT BUFFER
+# One strong buffer beside the clock pin drives the trunk and the top's tree, so that the pin's own
+# driver sees a short wire.
+set tree_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_loads $iterm
+  }
+}
+set root_net [trunk_buffer $port_net $port_x [expr {$port_y + [ord::microns_to_dbu 2]}]]
+foreach iterm $tree_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+
+# TRUNK
+set net $root_net
+for {set y [expr {$port_y + $step}]} {$y < $middle_y} {incr y $step} {
+  set net [trunk_buffer $net $port_x $y]
+}
+set net [trunk_buffer $net $port_x $middle_y]
+set trunk_net $net
+
+# BRANCHES
+# Partitions whose clock pins share a row hang on one buffer on the trunk's axis at that row. A partition
+# alone in its row gets a buffer halfway along its path instead, so every pin is two stages past the trunk.
+set rows [dict create]
+foreach iterm $partition_clocks {
+  set box [$iterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend rows [expr {round($pin_y / [ord::microns_to_dbu 1.0])}] $iterm
+}
+dict for {row iterms} $rows {
+  set box [[lindex $iterms 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[llength $iterms] > 1} {
+    set x $port_x
+    set y $pin_y
+  } else {
+    set half [expr {(abs($pin_x - $port_x) + abs($pin_y - $middle_y)) / 2}]
+    set across [expr {min($half, abs($pin_x - $port_x))}]
+    set x [expr {$port_x + ($pin_x > $port_x ? $across : -$across)}]
+    set y [expr {$middle_y + ($pin_y > $middle_y ? 1 : -1) * ($half - $across)}]
+  }
+  set net [trunk_buffer $trunk_net $x $y]
+  foreach iterm $iterms {
+    $iterm connect $net
+    puts [format "%s on %s at %.1f %.1f" [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+# PARTITION LATENCY
+# Latency from each partition's clock pin to its registers, read from the slow timing view.
+proc view_latency {master} {
+  foreach lib $::env(PARTITION_LIBS_SS) {
+    if {[file rootname [file tail $lib]] ne "${master}_slow"} {
+      continue
+    }
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$::env(CTS_CLOCK_PORT)\")" $text]
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} [string range $text $start $end] -> latency]} {
+      return $latency
+    }
+  }
+  utl::error FLW 21 "no clock tree latency for $master in its slow view"
+}
+
+# TOP ROOT DELAY
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set partition_arrivals {}
+foreach iterm $partition_clocks {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/$::env(CTS_CLOCK_PORT)]
+  set arrival [expr {[get_property $pin arrival_max_rise] + [view_latency [[$inst getMaster] getName]]}]
+  lappend partition_arrivals $arrival
+  puts [format "%s: registers at %.1f ps" [$inst getName] $arrival]
+}
+
+# A partition whose registers come a stage or more before the latest gets delay buffers at its clock pin.
+set latest [tcl::mathfunc::max {*}$partition_arrivals]
+foreach iterm $partition_clocks arrival $partition_arrivals {
+  set count [expr {round(($latest - $arrival) / $::env(CLOCK_TRUNK_STAGE_PS))}]
+  if {$count == 0} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $trunk_master clkdelay_${name}_$stage]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_${name}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $iterm connect $net
+  puts "$name: $count delay buffers at its clock pin"
+}
+estimate_parasitics -placement
+set partition_arrivals {}
+foreach iterm $partition_clocks {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/$::env(CTS_CLOCK_PORT)]
+  lappend partition_arrivals [expr {[get_property $pin arrival_max_rise] + [view_latency [[$inst getMaster] getName]]}]
+}
+set top_arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in [env_list PARTITION_MASTERS]} {
+    continue
+  }
+  if {![catch {get_property $pin arrival_max_rise} arrival] && [string is double -strict $arrival]} {
+    lappend top_arrivals $arrival
+  }
+}
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / [llength $partition_arrivals]}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set shortfall [expr {$partition_mean - $top_mean}]
+set root_delays [expr {max(0, round($shortfall / $::env(CLOCK_TRUNK_STAGE_PS)))}]
+puts [format "partition registers at %.1f ps, top sinks at %.1f ps: %d delay buffers at the top's root" \
+  $partition_mean $top_mean $root_delays]
+
+# The top's tree is every load of the root buffer's net except the trunk.
+if {$root_delays > 0} {
+  set net $root_net
+  for {set index 0} {$index < $root_delays} {incr index} {
+    set buffer [odb::dbInst_create $block $trunk_master clkdelay_root_$index]
+    $buffer setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 5]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_root_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# BANKS
+# Each bank hangs on the nearest trunk buffer through a chain of delay buffers beside its clock pin, long
+# enough that its clock meets the median of the top's flops. The register tree has no leaf near the
+# north banks, and one long wire from it clocked them up to 170 ps late.
+if {[info exists feed_macros]} {
+  estimate_parasitics -placement
+  set flop_arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
+    if {![[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
+      lappend flop_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set flop_arrivals [lsort -real $flop_arrivals]
+  set target [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_trunk_* [$inst getName]]} {
+      lappend taps $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    }
+  }
+  set index 0
+  dict for {name pins} $feed_macros {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach {tap arrival} $taps {
+      lassign [$tap getLocation] tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $tap
+        set best $distance
+        set tap_arrival $arrival
+      }
+    }
+    set wire [expr {$::env(MACRO_CLOCK_FEED_PS_PER_UM) * [ord::dbu_to_microns $best]}]
+    set count [expr {max(1, round(($target - $tap_arrival - $wire) / $::env(CLOCK_TRUNK_STAGE_PS)))}]
+    set net [[$nearest findITerm Y] getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $trunk_master clkdelay_${name}_$stage]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clknet_${name}_$stage]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set net $output
+    }
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    puts [format "%s: %d delay buffers from %s, %.1f um away, for flops at %.1f ps" $name $count [$nearest getName] \
+      [ord::dbu_to_microns $best] $target]
+  }
+}

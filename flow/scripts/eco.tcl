@@ -1,0 +1,97 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
+
+# TIMING ECO ON THE ROUTED BLOCK
+# One mode a session: functional setup at the slow corner and hold at the fast one, then shift hold.
+# Timing comes from the routed block's extracted parasitics, read for each corner. New and changed
+# cells are legalized, and every net whose pins were added, resized or moved loses its wires, so that
+# the routing session that follows routes only those nets.
+set mode $::env(ECO_MODE)
+set input [dict get {func 7_2_droute.odb shift 7_3_1_func.odb} $mode]
+set output [dict get {func 7_3_1_func.odb shift 7_3_2_shift.odb} $mode]
+load_corners $input {ss ff}
+setup_clocked_timing $::env(SDC_[string toupper $mode])
+setup_layers
+foreach corner {ss ff} {
+  read_spef -corner $corner $stage_dir/7_2_droute.spef
+}
+
+proc slack_ps {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+set setup_before [slack_ps max]
+set hold_before [slack_ps min]
+puts [format "ECO %s before: setup %.1f ps, hold %.1f ps" $mode $setup_before $hold_before]
+set before [cell_state]
+
+if {$mode eq "func" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
+}
+if {$hold_before < $::env(HOLD_SLACK_MARGIN_PS)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent 5
+}
+
+# LEGALIZATION AND RIP-UP
+set after [cell_state]
+set changed {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed $name
+  }
+}
+# Cells that the repair left alone are locked while the new ones are legalized, since the placer
+# would otherwise undo the mirroring of thousands of routed cells.
+if {[llength $changed] > 0} {
+  set block [ord::get_db_block]
+  set moving [dict create]
+  foreach name $changed {
+    dict set moving $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {![dict exists $moving [$inst getName]] && $status in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst $status
+    }
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  set after [cell_state]
+  set changed {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend changed $name
+    }
+  }
+}
+set block [ord::get_db_block]
+set ripped 0
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+}
+check_placement -verbose
+connect_supplies
+puts [format "ECO %s: %d cells added or changed, %d nets to route again" $mode [llength $changed] $ripped]
+save_stage $output
