@@ -170,12 +170,17 @@ $(B)/7_2_droute.spef: $(B)/7_2_droute.odb $(SCRIPTS)/extract.tcl $(RCX_RULES)
 # routing of the nets that it touched. A block that meets timing passes through unchanged.
 ECO_INPUTS = $(B)/7_2_droute.odb $(B)/7_2_droute.spef $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl
 $(B)/7_3_eco.stamp: FORCE $(ECO_INPUTS)
-	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section CTS --files $(ECO_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section CTS --section ECO --files $(ECO_INPUTS)
 
+ifeq ($(ROUTE_ECO),1)
 $(B)/7_3_eco.odb: $(B)/7_3_eco.stamp $(FF_LIBS)
 	ECO_MODE=func $(OPENROAD) -log $(B)/logs/7_3_1_eco_func.log $(SCRIPTS)/eco.tcl
 	ECO_MODE=shift $(OPENROAD) -log $(B)/logs/7_3_2_eco_shift.log $(SCRIPTS)/eco.tcl
 	$(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl
+else
+$(B)/7_3_eco.odb: $(B)/7_3_eco.stamp
+	cp $(B)/7_2_droute.odb $@
+endif
 
 $(B)/final.odb: $(B)/7_3_eco.odb $(SCRIPTS)/fill.tcl
 	$(OPENROAD) -log $(B)/logs/7_4_fill.log $(SCRIPTS)/fill.tcl
@@ -216,6 +221,7 @@ $(VIEW_FILES) &: $(B)/views.stamp $(TT_LIBS) $(FF_LIBS)
 	VIEW_CORNER=slow $(OPENROAD) -log $(B)/logs/views_slow.log $(SCRIPTS)/views.tcl
 	VIEW_CORNER=typical $(OPENROAD) -log $(B)/logs/views_typical.log $(SCRIPTS)/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(B)/logs/views_fast.log $(SCRIPTS)/views.tcl
+	touch $(VIEW_FILES)
 
 # PICTURE
 # The GUI has no display here, so the picture is drawn from the database directly.

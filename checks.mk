@@ -24,7 +24,7 @@ ci: model
 ci-function:
 	@mkdir -p $(CI_OUT)
 	for level in smc_top smc_engine smc_expander; do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/$$level || exit 1; \
 	done
 
 ci-flow:

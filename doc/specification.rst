@@ -431,8 +431,10 @@ Floorplan
 - The banks stand in two rows of four around a horizontal crossbar strip at
   the center. In each row they stand in facing pairs (one mirrored), so the
   two banks of a pair share a vertical pin channel of 8 um that opens onto the
-  strip. The banks block M1 to M4 only, so the crossbar's wires rise in the
-  channels and run over the banks on M5 to M7.
+  strip. The north row is also mirrored top to bottom, so that every bank's
+  clock pin is at the end of its pin edge next to the strip. The banks block
+  M1 to M4 only, so the crossbar's wires rise in the channels and run over
+  the banks on M5 to M7.
 - A pair's channel carries about 790 nets (512 read bits, 256 write bits
   common to the pair, address and control). A pair is 74.5 um wide, which
   gives about 1,550 vertical M5 tracks and 1,160 vertical M7 tracks over it,
@@ -445,7 +447,8 @@ Floorplan
   the middle of the east edge.
 - The engines sit at the four corners, beyond the banks. One engine master
   serves all four, its ports on the edge that faces the banks, placed in
-  orientations N, MX, MY and R180.
+  orientations N, MX, MY and R180. Its clock pin is the first on that edge,
+  so in every orientation it lands at the end nearest the middle of the die.
 - The APB pins are on the west edge and reach the register block at the west
   end of the strip through the channel between the expander and engine 0.
 
@@ -568,12 +571,33 @@ top's register groups.
 - Both partition types are built to the same internal insertion delay, so the
   top balances one figure. That leaves about 270 ps from the pin to the
   partition clock ports.
-- The bank clock pins are on the top's register tree, balanced with the top's
-  flops, and not on a macro tree of their own.
+- The bank clock pins are balanced with the top's flops, and not on a macro
+  tree of their own.
 - The top's tree is balanced against each partition's latency from its routed
   abstract, never from a pre-route one.
 - The cap comes from the MAC and the steering memory, whose interface flops
   hang on the same clock spine.
+
+As built, the partitions' internal insertion delay is about 300 ps, not 180.
+Most of their registers sit behind clock gates with 60 to 2,300 sinks each, so
+a gated register is seven buffer levels from the clock port. The engine's tree
+is padded at its port to the expander's. The top is built as follows:
+
+- The partitions' clock pins face the middle of the die. A trunk runs from a
+  root buffer at the clock pin north to the middle, with a buffer every 120 um
+  and one at its end. Partitions whose pins share a row hang on one buffer on
+  the trunk's axis at that row (the two north engines, the two south engines),
+  and the expander on a buffer halfway along its path, so every partition pin
+  is two stages past the trunk.
+- A partition whose registers come a stage or more before the latest gets
+  delay buffers at its clock pin. The latency behind each pin is read from
+  the slow timing view of the routed partition.
+- The tree builder clocks the top's own registers. Its root waits behind delay
+  buffers until its sinks meet the partitions' registers.
+- Each bank hangs on the nearest trunk buffer through a chain of delay buffers
+  beside its clock pin, sized so that it meets the median of the top's flops.
+  The register tree has no leaf near the north banks, and a single long wire
+  from it clocked them up to 170 ps late.
 
 Timing budgets
 --------------

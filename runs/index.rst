@@ -2,8 +2,15 @@ Runs
 ====
 
 Records: :doc:`trial-netlist` (bench, mutants, synthesis and placement of every
-level), :doc:`ir-early` (static IR drop of the placed top grid) and
-:doc:`partition-tree` (clock trees and global route of both partitions).
+level), :doc:`ir-early` (static IR drop of the placed top grid),
+:doc:`partition-tree` (clock trees and global route of both partitions),
+:doc:`rtl-freeze` (coverage and frozen outlines), :doc:`partition-route`
+(both partitions routed on the frozen outlines) and :doc:`top-route` (the
+top's clock trunk, route and flat checks).
+
+From :doc:`partition-route` on, slack is from the routed database with its own
+extraction, one mode and corner a session, and area is the routed cell and
+macro area over the core.
 
 One row per level and run. Slack is at SS with 5% derates and 28 ps setup
 uncertainty, ideal clocks before the tree. Hold, overflow and DRC are given
@@ -77,9 +84,31 @@ area after the stage, macros excluded.
      - not run
      - not recorded
 
+   * - :doc:`partition-route`
+     - smc_engine
+     - GDS and views
+     - +56.7
+     - 0
+     - -25.3 (FF)
+     - 0
+     - 0 (router)
+     - 6,196.5 (53.7%)
+   * - :doc:`partition-route`
+     - smc_expander
+     - GDS and views
+     - +69.3
+     - 0
+     - -17.1 (FF)
+     - 0
+     - 0 (router)
+     - 5,904.2 (51.6%)
+
 .. toctree::
    :hidden:
 
    trial-netlist
    ir-early
    partition-tree
+   rtl-freeze
+   partition-route
+   top-route

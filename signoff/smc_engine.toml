@@ -38,6 +38,12 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
 
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the engine has no reset synchronizer for scan_mode to bypass, since its rst_n is a registered synchronous input; the port stays so that the top wires every partition's test pins alike"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -47,6 +47,11 @@ reason = "the flow swaps the flops for scan flops after floorplan and stitches f
 
 # STRUCTURE
 [[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the expander has no reset synchronizer for scan_mode to bypass, since its rst_n is a registered synchronous input; the port stays so that the top wires every partition's test pins alike"
+
+[[allow]]
 what = "constant_output"
 names = ["wr_data[240]", "wr_data[241]", "wr_data[242]", "wr_data[243]", "wr_data[244]", "wr_data[245]", "wr_data[246]", "wr_data[247]", "wr_data[248]", "wr_data[249]", "wr_data[250]", "wr_data[251]", "wr_data[252]", "wr_data[253]", "wr_data[254]", "wr_data[255]", "sts_error[6]", "sts_error[7]"]
 reason = "the last antenna's entries of V are real, so their Q parts are tied low, and error bits 6 and 7 are reserved"

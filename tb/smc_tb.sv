@@ -621,6 +621,7 @@ module smc_tb;
   // STARTUP
   task automatic startup();
     wait_cycles(24);
+    $asserton(0, dut);
     @(posedge pclk);
     #(1.1);
     presetn = 1;
@@ -1167,7 +1168,10 @@ module smc_tb;
   endtask
 
   // MAIN
+  // The design's own checks stay off until both resets have reached every register, since the registers
+  // start from any value and the core reset takes three clk edges to arrive.
   initial begin
+    $assertoff(0, dut);
     rst_n = 0;
     presetn = 0;
     rpt_tvalid = 0;

@@ -36,7 +36,9 @@ set before [cell_state]
 if {$mode eq "func" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
 }
-if {$hold_before < $::env(HOLD_SLACK_MARGIN_PS)} {
+# A level whose tree repair left a wide hold margin repairs here only a real miss.
+set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER_PS)] ? $::env(ECO_HOLD_TRIGGER_PS) : $::env(HOLD_SLACK_MARGIN_PS)}]
+if {$hold_before < $hold_trigger} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent 5
 }
 

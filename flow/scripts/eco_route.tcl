@@ -18,9 +18,31 @@ puts "ECO: $unrouted signal nets without wires"
 if {$unrouted > 0} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
   global_route -congestion_iterations 100
-  detailed_route \
-    -output_drc $stage_dir/reports/7_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  # A pin that the router finds without access (DRT-1231) loses its net's wires, and routing starts
+  # again. It was seen on nets that the ECO had not touched.
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $stage_dir/reports/7_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error $message
+    }
+    # The router prints the database's own names, brackets escaped.
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [$net getName] routed again, since $pin had no access point"
+  }
 }
 save_stage 7_3_eco.odb

@@ -30,16 +30,26 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The router's own figure, from the last routing pass
 set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    set wire_length [expr {$wire_length + [$net getWireLength]}]
+set logs [list $stage_dir/logs/7_1_route.log]
+if {$::env(ROUTE_ECO) == 1} {
+  lappend logs $stage_dir/logs/7_3_3_eco_route.log
+}
+foreach log $logs {
+  if {[file exists $log]} {
+    set handle [open $log]
+    set lengths [regexp -all -inline {Total wire length = (\d+) um} [read $handle]]
+    close $handle
+    if {[llength $lengths] > 0} {
+      set wire_length [lindex $lengths end]
+    }
   }
 }
 set markers 0
 set drc_report $stage_dir/reports/7_route_drc.rpt
 # After an ECO that routed again, its own report holds the markers that remain.
-if {[file exists $stage_dir/reports/7_3_eco_drc.rpt]} {
+if {$::env(ROUTE_ECO) == 1 && [file exists $stage_dir/reports/7_3_eco_drc.rpt]} {
   set drc_report $stage_dir/reports/7_3_eco_drc.rpt
 }
 if {[file exists $drc_report]} {
@@ -57,7 +67,7 @@ puts $metrics [format "cell_area_um2 %.1f" $cell_area]
 puts $metrics [format "fill_area_um2 %.1f" $fill_area]
 puts $metrics [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]
 puts $metrics [format "target_utilization_pct %s" $::env(CORE_UTILIZATION)]
-puts $metrics [format "wire_length_um %.0f" [ord::dbu_to_microns $wire_length]]
+puts $metrics "wire_length_um $wire_length"
 puts $metrics "router_drc_markers $markers"
 close $metrics
 puts [exec cat $stage_dir/reports/7_route.metrics]
