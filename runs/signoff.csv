@@ -15,3 +15,19 @@ smc_engine,setup_slack_ns,0.056616
 smc_engine,synth_cells,37839
 smc_engine,timed_endpoints,23010
 smc_engine,wire_length_um,162638
+smc_expander,bench_read_latency_max,4
+smc_expander,bench_read_latency_min,4
+smc_expander,bench_rotation_cordics,1
+smc_expander,bench_tone_cycles,495.19
+smc_expander,cell_area_um2,5393.08
+smc_expander,core_area_um2,11431.9
+smc_expander,die_area_um2,11664
+smc_expander,excepted_endpoints,0
+smc_expander,exceptions,4
+smc_expander,hold_slack_ns,-0.01707
+smc_expander,period_ns,0.941
+smc_expander,power_mw,24.8632
+smc_expander,setup_slack_ns,0.072877
+smc_expander,synth_cells,28926
+smc_expander,timed_endpoints,28742
+smc_expander,wire_length_um,138222

@@ -62,10 +62,24 @@ sta::redirect_file_end
 set handle [open $annotation]
 set text [read $handle]
 close $handle
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
   fail "annotation report not understood"
 }
-set floating [regexp -all -line {^\s+\S+.*\(float\)} $text]
+# Drivers whose net reaches no load, such as the tree builder's dummy loads, have nothing to annotate.
+set unannotated 0
+foreach line [lrange [split $text \n] 1 end] {
+  if {![regexp {^\s+(\S+)$} $line -> driver]} {
+    continue
+  }
+  set pins [get_pins -quiet $driver]
+  set loads 0
+  foreach net [get_nets -quiet -of_objects $pins] {
+    incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  }
+  if {[llength $pins] == 0 || $loads > 0} {
+    incr unannotated
+  }
+}
 
 # PATHS BY CLASS
 # A path is inside a partition when both ends are in one instance, across a boundary when one end is,
@@ -80,9 +94,18 @@ proc owner {pin} {
   return top
 }
 
+# A path's pins run from its endpoint back through the launch register to the clock source, so the
+# startpoint is the first register clock pin on the way back, or else the input port at the end.
 proc ends_of {path_end} {
   set pins [[$path_end path] pins]
-  return [list [lindex $pins 0] [lindex $pins end]]
+  set start [lindex $pins end]
+  foreach pin [lrange $pins 1 end] {
+    if {[get_property $pin is_register_clock]} {
+      set start $pin
+      break
+    }
+  }
+  return [list $start [lindex $pins 0]]
 }
 
 proc class_of {path_end} {
@@ -105,23 +128,22 @@ puts $metrics "unannotated_drivers $unannotated"
 set misses 0
 foreach {delay label} {max setup min hold} {
   set ends [find_timing_paths -path_delay $delay -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
+  # Path ends are freed by the next search, so each class keeps its figures and pins before any report.
   set worst [dict create]
   foreach path_end $ends {
     set class [class_of $path_end]
     if {![dict exists $worst $class]} {
-      dict set worst $class $path_end
+      dict set worst $class [list [sta::time_sta_ui [$path_end slack]] {*}[ends_of $path_end]]
     }
   }
   set floor [expr {[llength $ends] > 0 ? [sta::time_sta_ui [[lindex $ends end] slack]] : "none"}]
   foreach class {inside_partition across_boundary top_only} {
     if {[dict exists $worst $class]} {
-      set path_end [dict get $worst $class]
-      set slack [sta::time_sta_ui [$path_end slack]]
+      lassign [dict get $worst $class] slack start_pin end_pin
       puts $metrics [format "%s_%s_ps %.1f" $label $class $slack]
       if {$slack < 0} {
         incr misses
       }
-      lassign [ends_of $path_end] start_pin end_pin
       set handle [open $out/$name.rpt a]
       puts $handle "$label, $class"
       close $handle
@@ -138,6 +160,19 @@ foreach {delay label} {max setup min hold} {
 
 # INSERTION DELAY AND SKEW
 # Late arrival of the rising edge of clk at every flop and SRAM clock pin, from the clock pin, flat.
+# Functional mode only: with the test enable held, OpenSTA passes no edge through a clock gate.
+if {$mode ne "func"} {
+  close $metrics
+  puts [exec cat $out/$name.metrics]
+  if {$unannotated > 0} {
+    fail "$unannotated nets without parasitics, listed in $annotation"
+  }
+  if {$misses > 0} {
+    fail "$misses timing figures miss their limits in $name"
+  }
+  puts "PASS flat timing $name"
+  exit 0
+}
 set groups [dict create]
 set arrivals {}
 foreach pin [all_registers -clock_pins -rise_clock clk] {

@@ -8,36 +8,46 @@ eight transmit antennas, over up to 256 tones. It is built for ASAP7 at
 under a top that holds eight 256x256 banks, the read crossbar, the tone
 scheduler, the output mux and the APB registers.
 
-![Top level after placement](runs/smc_top_place.png)
+![Engine after routing](runs/smc_engine_routed.png)
 
-The design is **not signed off**. Full-size RTL passes its bench and mutants at
-every level, every level is placed on its floorplan, both partitions have
-clock trees and a global route with no overflow, and the engine is detailed
-routed with no router violations. Routed timing, GDS, the expander's route,
-the top's tree and route, and the whole sign-off run are next.
+The design is **not signed off**. The RTL is frozen (commit ba40153) and its
+coverage is in CI. Both partition types are routed to GDS and timing views on
+their frozen outlines, with no router violations, and their own sign-off runs
+leave hold, clock slew and IR drop open (`signoff/pending`). The top is built
+on those views through global route with no overflow. Its detailed route had
+not finished when this was written, so the top has no GDS and no sign-off run
+yet. Flat timing, insertion delay and skew are measured with the partitions'
+extracted parasitics and the top's global-route estimates.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tone interval x rotation CORDICs | at most 512 | 495.19 x 1 | bench `+test=workload`, trial netlist |
-| Read latency, every bank | equal, at most 5 | 4 on every engine | bench `+test=workload`, trial netlist |
-| Setup at SS, after placement | 0 ps | engine +75.0, expander +29.3, top +21.1 | trial netlist |
-| Setup at SS, after global route | 0 ps | engine +0.3, expander +9.9 | partition tree |
-| Hold at FF, after the tree | 0 ps | engine +7.6, expander -1.4 | partition tree |
-| Partition insertion delay at SS | plan 180 ps, equal for both types | engine 298.3, expander 307.6 | partition tree |
-| SLVT share | at most 35% | engine 20.5%, expander 16.1%, top 10.3% (synthesis) | trial netlist |
-| Utilization, square outlines | engine 54%, expander 52% | 48.7% and 47.7% at placement, before tree and repair | trial netlist |
-| Channels between partitions | at most 12 um | 11.9 um | trial netlist |
-| Top aspect ratio | 1:1 to 1.3:1 | 1.13:1 (419.58 x 371.52 um) | trial netlist |
-| Insertion delay, skew, flat | 595 ps, 100 ps | not run | |
+| Tone interval x rotation CORDICs | at most 512 | 495.19 x 1 | bench `+test=workload` |
+| Read latency, every bank | equal, at most 5 | 4 on every engine | bench `+test=workload` |
+| Setup at SS, partitions routed | 0 ps | engine +56.7, expander +69.3 | partition route |
+| Hold at FF and TT, partitions routed | 0 ps | engine -25.3 (FF), -15.7 (TT); expander -17.1 (FF), -8.2 (TT) | partition route, sign-off |
+| Setup at SS, top at global route | 0 ps | -17.5 | top route |
+| Hold at FF, top after the tree | 0 ps | -76.7 | top route |
+| Flat setup and hold, both levels | 0 ps | setup -81.8 across a boundary (SS), hold -85.7 in the top (FF); top at global-route estimates | top route, flat timing |
+| Partition insertion delay at SS | plan 180 ps, equal for both types | engine 300.0, expander 296.5 | partition route |
+| Insertion delay, flat, at SS | 595 ps | 658.4 (top at global-route estimates) | top route, flat timing |
+| Skew over all sinks, flat, at SS | 100 ps | 176.8 (top at global-route estimates) | top route, flat timing |
+| Clock slew at TT | 60 ps | engine 106.0, expander 103.8 | partition sign-off |
+| SLVT share | at most 35% | engine 15.4%, expander 10.4% (routed) | partition route |
+| Utilization, square outlines | engine 54%, expander 52% | 53.7% and 51.6% (routed) | partition route |
+| Channels between partitions | at most 12 um | 11.7 um | top route |
+| Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
+| Static IR drop, partitions | 0.3% | engine 0.676%, expander 0.675% (VDD) | partition sign-off |
 | Static IR drop, top | 1.7% | 1.22% VDD, 1.21% VSS, estimated loads, placed top | early IR run |
-| Static IR drop, partitions | 0.3% | not run | |
+| Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
 
-Figures come from the runs in [runs/](runs/index.rst), each of which names
-its commit (f277476 for placement, 4690932 for the partition trees). The cell counts are above the plan (engine 37,839
-against 21,000, expander 28,478 against 18,000), within the locked limits.
+Figures come from the runs in [runs/](runs/index.rst): the partition route
+and top route records at commit 2132c90 and the one that adds them, RTL
+freeze at ba40153, the trial netlist at f277476. The cell counts are above the
+plan (engine 39,377 routed against 21,000, expander 35,245 against 18,000),
+within the locked limits.
 
 ## Layout of the repository
 
@@ -63,7 +73,7 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
 ## Commands
 
 - `make ci` is the test command (`.ci/run` calls it): the model checks, the
-  sign-off function groups with mutants at every level, the engine through
+  sign-off function groups with mutants and coverage at every level, the engine through
   placement, the early constraint checks of every level, the floorplan check
   and the four-state check, each with its planted fault.
 - `make model` runs the slot-map proof, the engine schedule and the rebuild
@@ -71,3 +81,17 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
 - `make` builds every level through placement with the partition views and
   pictures; `make place LEVEL=smc_engine` builds one level.
 - `make scan-flush LEVEL=...` flushes every chain of a placed level.
+- `make route gds views LEVEL=...` takes a level through the clock tree,
+  routing, the timing ECO (where `ROUTE_ECO` is on), fill, GDS and, for a
+  partition, its timing views, one corner a session.
+- `make flat` times the whole block flat from every level's routed netlist and
+  parasitics and measures insertion delay and skew at every sink;
+  `make flat-fault-spef` and `make flat-fault-slack` show it failing on a
+  missing extraction and on a 400 ps uncertainty.
+- `make signoff` rebuilds every level from a clean checkout to GDS and runs
+  `signoff` at every level, the floorplan check, flat timing, the scan flush
+  and the four-state check on the routed netlists. It takes hours and stays
+  out of CI.
+
+Where a check is not met, `signoff/pending` holds its row with the figure and
+the cause. Rows for the project's own checks have keys without a colon.
