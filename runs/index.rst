@@ -102,6 +102,15 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 5,904.2 (51.6%)
+   * - :doc:`top-route`
+     - smc_top
+     - global route (detailed route unfinished)
+     - -17.5
+     - -219.1
+     - -76.7 (FF, after tree)
+     - 0
+     - not run
+     - 86,891 with banks and partitions (57%)
 
 .. toctree::
    :hidden:

@@ -123,6 +123,14 @@ annotated. The top's part of these figures is therefore an estimate.
      - **176.8** (limit 100)
      - 145.5
 
+In shift mode the worst hold is -25.3 ps inside the engine, -21.9 ps across
+a boundary and -43.0 ps in the top at FF, and every shift path meets setup.
+Insertion delay and skew are measured in functional mode only, since OpenSTA
+passes no clock edge through a gate whose test enable is held. The script
+refuses a run with an engine's extraction left out (40,061 nets without
+parasitics) and one with a 400 ps setup uncertainty (setup -301.5 ps inside a
+partition), as ``make flat-fault-spef`` and ``make flat-fault-slack`` require.
+
 Clock arrival at SS by group, flat (from ``func_ss_clock.rpt``):
 
 .. list-table::
@@ -163,6 +171,16 @@ The latest sinks are the scheduler's job registers beside engine 1
 (``u_scheduler.job_tone[0]``), on a leaf that the tree builder fed over a
 128 um wire. Without that leaf the spread is about 100 ps. The expander runs
 20 ps ahead of the engines and the south engines 19 ps behind the north ones.
+
+Scan and four-state checks
+--------------------------
+
+``make scan-flush LEVEL=smc_top`` flushed a pattern through all 25 chains of
+the top's netlist after the tree with the routed partitions inside (34,330
+scan flops, every chain from its ``scan_in`` to its ``scan_out``), and passed.
+``make scan-flush`` on each routed partition passed as well, and the
+four-state simulation passed with both routed partition netlists in place of
+their RTL.
 
 Next
 ----
