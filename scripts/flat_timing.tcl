@@ -161,57 +161,47 @@ foreach {delay label} {max setup min hold} {
 # INSERTION DELAY AND SKEW
 # Late arrival of the rising edge of clk at every flop and SRAM clock pin, from the clock pin, flat.
 # Functional mode only: with the test enable held, OpenSTA passes no edge through a clock gate.
-if {$mode ne "func"} {
-  close $metrics
-  puts [exec cat $out/$name.metrics]
-  if {$unannotated > 0} {
-    fail "$unannotated nets without parasitics, listed in $annotation"
+if {$mode eq "func"} {
+  set groups [dict create]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock clk] {
+    if {[catch {get_property $pin arrival_max_rise} arrival] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      fail "no clock arrival at [get_full_name $pin]"
+    }
+    set cell [get_cells -of_objects $pin]
+    set group [owner $pin]
+    if {[get_property $cell ref_name] in $::env(MACRO_NAMES)} {
+      append group _macros
+    }
+    dict lappend groups $group $arrival
+    lappend arrivals [list $arrival [get_full_name $pin]]
   }
-  if {$misses > 0} {
-    fail "$misses timing figures miss their limits in $name"
+  if {[llength $arrivals] == 0} {
+    fail "no clock pins found"
   }
-  puts "PASS flat timing $name"
-  exit 0
-}
-set groups [dict create]
-set arrivals {}
-foreach pin [all_registers -clock_pins -rise_clock clk] {
-  if {[catch {get_property $pin arrival_max_rise} arrival] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    fail "no clock arrival at [get_full_name $pin]"
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set clock_report [open $out/${name}_clock.rpt w]
+  puts $clock_report [format "%-20s %6s %8s %8s %8s" group sinks min mean max]
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    puts $clock_report [format "%-20s %6d %8.1f %8.1f %8.1f" $group [llength $values] [tcl::mathfunc::min {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
   }
-  set cell [get_cells -of_objects $pin]
-  set group [owner $pin]
-  if {[get_property $cell ref_name] in $::env(MACRO_NAMES)} {
-    append group _macros
-  }
-  dict lappend groups $group $arrival
-  lappend arrivals [list $arrival [get_full_name $pin]]
-}
-if {[llength $arrivals] == 0} {
-  fail "no clock pins found"
-}
-set arrivals [lsort -real -index 0 $arrivals]
-lassign [lindex $arrivals 0] earliest earliest_pin
-lassign [lindex $arrivals end] latest latest_pin
-set clock_report [open $out/${name}_clock.rpt w]
-puts $clock_report [format "%-20s %6s %8s %8s %8s" group sinks min mean max]
-foreach group [lsort [dict keys $groups]] {
-  set values [dict get $groups $group]
-  puts $clock_report [format "%-20s %6d %8.1f %8.1f %8.1f" $group [llength $values] [tcl::mathfunc::min {*}$values] \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-puts $clock_report "earliest $earliest_pin [format %.1f $earliest]"
-puts $clock_report "latest $latest_pin [format %.1f $latest]"
-close $clock_report
-puts $metrics "clock_sinks [llength $arrivals]"
-puts $metrics [format "insertion_max_ps %.1f" $latest]
-puts $metrics [format "skew_ps %.1f" [expr {$latest - $earliest}]]
-if {[info exists ::env(FLAT_INSERTION_LIMIT_PS)]} {
-  if {$latest > $::env(FLAT_INSERTION_LIMIT_PS)} {
-    incr misses
-  }
-  if {$latest - $earliest > $::env(FLAT_SKEW_LIMIT_PS)} {
-    incr misses
+  puts $clock_report "earliest $earliest_pin [format %.1f $earliest]"
+  puts $clock_report "latest $latest_pin [format %.1f $latest]"
+  close $clock_report
+  puts $metrics "clock_sinks [llength $arrivals]"
+  puts $metrics [format "insertion_max_ps %.1f" $latest]
+  puts $metrics [format "skew_ps %.1f" [expr {$latest - $earliest}]]
+  if {[info exists ::env(FLAT_INSERTION_LIMIT_PS)]} {
+    if {$latest > $::env(FLAT_INSERTION_LIMIT_PS)} {
+      incr misses
+    }
+    if {$latest - $earliest > $::env(FLAT_SKEW_LIMIT_PS)} {
+      incr misses
+    }
   }
 }
 close $metrics
