@@ -159,8 +159,20 @@ ROUTE_INPUTS = $(B)/6_cts.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners
 $(B)/7_route.stamp: FORCE $(ROUTE_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section ROUTE --files $(ROUTE_INPUTS)
 
-$(B)/7_2_droute.odb: $(B)/7_route.stamp
+$(B)/7_1_groute.odb: $(B)/7_route.stamp
 	$(OPENROAD) -log $(B)/logs/7_1_route.log $(SCRIPTS)/route.tcl
+
+# The detailed router's result depends on its thread count, which each level pins.
+ifndef DROUTE_THREADS
+DROUTE_THREADS := $(THREADS)
+endif
+DROUTE_INPUTS = $(B)/7_1_groute.odb $(SCRIPTS)/open.tcl $(SCRIPTS)/droute.tcl
+$(B)/7_2_droute.stamp: FORCE $(DROUTE_INPUTS)
+	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section "DETAILED ROUTE" --files $(DROUTE_INPUTS)
+
+$(B)/7_2_droute.odb: private THREADS = $(DROUTE_THREADS)
+$(B)/7_2_droute.odb: $(B)/7_2_droute.stamp
+	$(OPENROAD) -log $(B)/logs/7_2_droute.log $(SCRIPTS)/droute.tcl
 
 $(B)/7_2_droute.spef: $(B)/7_2_droute.odb $(SCRIPTS)/extract.tcl $(RCX_RULES)
 	EXTRACT_ODB=7_2_droute.odb EXTRACT_SPEF=7_2_droute.spef $(OPENROAD) -log $(B)/logs/7_2_extract.log $(SCRIPTS)/extract.tcl

@@ -16,7 +16,6 @@ global_route \
   -verbose
 estimate_parasitics -global_routing
 report_stage 7_1_groute
-save_stage 7_1_groute.odb
 
 # ANTENNAS
 # The check runs only where the technology LEF has antenna rules. The kit's has none, and a check
@@ -36,10 +35,4 @@ if {$antenna_layers > 0} {
   }
 }
 
-# DETAILED ROUTE
-detailed_route \
-  -output_drc $reports/7_route_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-save_stage 7_2_droute.odb
+save_stage 7_1_groute.odb
