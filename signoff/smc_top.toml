@@ -50,6 +50,12 @@ lef = "build/flow/smc_expander/views/smc_expander.lef"
 gds = "build/flow/smc_expander/final.gds"
 lib = { slow = "build/flow/smc_expander/views/smc_expander_slow.lib", typical = "build/flow/smc_expander/views/smc_expander_typical.lib", fast = "build/flow/smc_expander/views/smc_expander_fast.lib" }
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[12]", "apb_prdata[13]", "apb_prdata[15]"]
+reason = "no register defines bits 12, 13 or 15 (ID reads 0x534D4301, STATUS counts from bit 16), and unlisted bits read 0 by the register map"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
