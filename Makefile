@@ -139,13 +139,15 @@ timing_reports = $(foreach mode,func shift,$(foreach corner,ss ff,REPORT_NAME=$(
 REPORT_INPUTS = $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/timing_report.tcl $(FF_LIBS)
 
 # CLOCK TREE AND REPAIR
-# The tree, then setup at the slow corner and hold at the fast one in functional mode, then shift hold.
-CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(if $(PARTITION_MASTERS),$(SCRIPTS)/cts_trunk.tcl) $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
+# The tree, the scan chains reordered by clock leaf, then setup at the slow corner and hold at the fast one
+# in functional mode, then shift hold.
+CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(if $(PARTITION_MASTERS),$(SCRIPTS)/cts_trunk.tcl) $(SCRIPTS)/scan.py $(SCRIPTS)/scan_order.py $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
 $(B)/6_cts.stamp: FORCE $(CTS_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section CTS --files $(CTS_INPUTS)
 
 $(B)/6_cts.odb: $(B)/6_cts.stamp $(FF_LIBS)
 	$(OPENROAD) -log $(B)/logs/6_1_tree.log $(SCRIPTS)/cts.tcl
+	$(OPENROAD_PYTHON) $(SCRIPTS)/scan_order.py $(B)/6_1_tree.odb $(B)/6_1_ordered.odb > $(B)/logs/6_1_order.log 2>&1 || (cat $(B)/logs/6_1_order.log; false)
 	REPAIR_MODE=func $(OPENROAD) -log $(B)/logs/6_2_func.log $(SCRIPTS)/cts_repair.tcl
 	REPAIR_MODE=shift $(OPENROAD) -log $(B)/logs/6_3_shift.log $(SCRIPTS)/cts_repair.tcl
 

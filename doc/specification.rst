@@ -361,9 +361,12 @@ Scan and clock gating
 Every flop except the reset synchronizer stages is a mux-scan flop (SDFH).
 SDFH has only a QN output, so the chain inverts at every flop and a chain of
 odd length returns its input inverted. Our OpenDB script swaps the flops after
-floorplan and stitches the chains by location after global placement. No chain
-mixes clocks, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage.
+floorplan and stitches the chains by location after global placement. Once the
+clock tree is built, each chain is reordered so that it visits every clock leaf
+once, keeping its first and last flop. A scan input then almost always sits on
+the same leaf as the flop that drives it, and its hold check carries no skew
+between leaves. No chain mixes clocks, so no lockup latch is needed, and no
+chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +581,12 @@ top's register groups.
 - The cap comes from the MAC and the steering memory, whose interface flops
   hang on the same clock spine.
 
-As built, the partitions' internal insertion delay is about 300 ps, not 180.
+As built, the partitions' internal insertion delay is about 310 ps, not 180.
 Most of their registers sit behind clock gates with 60 to 2,300 sinks each, so
-a gated register is seven buffer levels from the clock port. The engine's tree
-is padded at its port to the expander's. The top is built as follows:
+a gated register is seven buffer levels from the clock port. Leaves drive at
+most 30 sinks within 50 um, which keeps the clock slew under 60 ps at TT. The
+engine's tree is padded at its port to the expander's. The top is built as
+follows:
 
 - The partitions' clock pins face the middle of the die. A trunk runs from a
   root buffer at the clock pin north to the middle, with a buffer every 120 um

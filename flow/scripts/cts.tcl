@@ -141,9 +141,29 @@ proc driven_net {inst} {
   }
   return NULL
 }
+
+# The chain hangs on the port net in a partition. At the top it starts behind the wire buffers that
+# carry the clock from the pin to the tree's root, so the search passes through plain buffers.
 set port_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+set chain_net NULL
+set nets [list $port_net]
+while {[llength $nets] > 0 && $chain_net eq "NULL"} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set chain_net $net
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && [driven_net $inst] ne "NULL"} {
+      lappend nets [driven_net $inst]
+    }
+  }
+}
 set chain {}
-set net $port_net
+set net $chain_net
 while {$net ne "NULL"} {
   set next {}
   foreach iterm [$net getITerms] {
@@ -168,7 +188,7 @@ if {[llength $chain] > 0} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match clkbuf_* [$inst getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]] && [driven_net $inst] ne "NULL"} {
         lappend nets [driven_net $inst]
       } else {
         dict set behind_chain "[$inst getName]/[[$iterm getMTerm] getName]" 1
@@ -214,7 +234,7 @@ if {[llength $chain] > 0} {
     foreach iterm [$last_net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
-        $iterm connect $port_net
+        $iterm connect $chain_net
       }
     }
     foreach inst $removed {

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 
 # Functional repair first, then shift hold in a session of its own, since each mode has its own constraints.
 set mode $::env(REPAIR_MODE)
-load_corners [dict get {func 6_1_tree.odb shift 6_2_func.odb} $mode] {ss ff}
+load_corners [dict get {func 6_1_ordered.odb shift 6_2_func.odb} $mode] {ss ff}
 setup_clocked_timing $::env(SDC_[string toupper $mode])
 setup_layers
 estimate_parasitics -placement

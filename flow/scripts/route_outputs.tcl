@@ -31,21 +31,17 @@ foreach inst [$block getInsts] {
   }
 }
 # The router's own figure, from the last routing pass
-set wire_length 0
-set logs [list $stage_dir/logs/7_1_route.log]
+set log $stage_dir/logs/7_2_droute.log
 if {$::env(ROUTE_ECO) == 1} {
-  lappend logs $stage_dir/logs/7_3_3_eco_route.log
+  set log $stage_dir/logs/7_3_3_eco_route.log
 }
-foreach log $logs {
-  if {[file exists $log]} {
-    set handle [open $log]
-    set lengths [regexp -all -inline {Total wire length = (\d+) um} [read $handle]]
-    close $handle
-    if {[llength $lengths] > 0} {
-      set wire_length [lindex $lengths end]
-    }
-  }
+set handle [open $log]
+set lengths [regexp -all -inline {Total wire length = (\d+) um} [read $handle]]
+close $handle
+if {[llength $lengths] == 0} {
+  utl::error FLW 4 "no wire length in $log"
 }
+set wire_length [lindex $lengths end]
 set markers 0
 set drc_report $stage_dir/reports/7_route_drc.rpt
 # After an ECO that routed again, its own report holds the markers that remain.
