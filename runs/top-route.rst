@@ -79,18 +79,28 @@ Detailed route
 
 The first detailed route was killed by the kernel for lack of memory after
 about 30 minutes, at 21.7 GB, while two sign-off runs and a trial ECO shared
-the machine. It was started again alone and was still in its first pass after
-80 minutes when this record was written. The top therefore has no routed
-database, GDS or sign-off run in this pass, and its routed ECO is off like the
-partitions'.
+the machine. A second try alone was stopped unfinished in its first pass.
 
-Flat checks
------------
+Routing was then split into a global and a detailed stage, each with its own
+saved database, and the top's detailed route restarted from its saved global
+route at eight threads (``DROUTE_THREADS``). It took 70 minutes and five
+passes, with a peak of 25.4 GB:
 
-``make flat`` was run on the partitions' routed netlists and extractions and
-on the top's global-routed netlist, with parasitics estimated from the global
-route (``estimate_parasitics -global_routing -spef_file``). Every driven net is
-annotated. The top's part of these figures is therefore an estimate.
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 10199.
+    [INFO DRT-0199]   Number of violations = 1246.
+    [INFO DRT-0199]   Number of violations = 892.
+    [INFO DRT-0199]   Number of violations = 30.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Most first-pass violations were end-of-line keep-outs and shorts on M2 and M3
+around the top's own cells. The routed top has 1,031,204 um of wire (M2 to
+M7) and 422,731 vias. Fill, GDS and the picture followed with
+``make route gds image-routed LEVEL=smc_top``.
+
+Timing of the routed top with its own extraction, partitions as their timing
+views (``reports/7_route_*.metrics``):
 
 .. list-table::
    :header-rows: 1
@@ -98,40 +108,109 @@ annotated. The top's part of these figures is therefore an estimate.
    * - Figure (ps)
      - func SS
      - func FF
+     - shift SS
+     - shift FF
+   * - Setup WNS
+     - **-29.4** (TNS -58.8)
+     - +109.7
+     - +295.6
+     - +533.5
+   * - Hold WNS
+     - **-28.2**
+     - **-69.6** (TNS -5,666.9)
+     - +68.6
+     - **-40.8**
+
+The worst hold path at FF is the one found after the tree: an output queue
+entry behind its clock gate clocked at 270 ps, into the output register on the
+ungated tree at 403 ps. That branch runs through six delay buffers that the
+tree builder put behind the wire buffers from the clock pin, and then through a
+125 um wire to its leaf:
+
+.. code-block:: text
+
+     2   12.5   12.2   44.3  135.8 ^ wire18002/Y (BUFx12f_ASAP7_75t_SL)
+     1    4.3    6.2   17.5  153.3 ^ delaybuf_16_clk/Y (BUFx16f_ASAP7_75t_L)
+    ...
+     1    4.4    5.9   13.9  222.6 ^ delaybuf_21_clk/Y (BUFx16f_ASAP7_75t_L)
+     3   24.1   18.6   74.6  365.9 ^ wire18005/Y (BUFx16f_ASAP7_75t_SL)
+    17   22.3   15.8   32.8  398.8 ^ clkbuf_leaf_23_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+                             -69.6   slack (VIOLATED)
+
+The search for that chain now passes through wire buffers (see
+:doc:`partition-rebuild`), so the next top build trims it as the partitions'
+is trimmed. The routed ECO stays off.
+
+Flat checks
+-----------
+
+``make flat`` was run twice on the partitions of :doc:`partition-route`: first
+with the top at global route (parasitics estimated from the global route with
+``estimate_parasitics -global_routing -spef_file``), then on the routed top with
+its own extraction. Every driven net is annotated in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - func SS, global route
+     - func SS, routed
+     - func FF, global route
+     - func FF, routed
    * - Setup inside a partition
      - +70.5
+     - +70.5
+     - +346.7
      - +346.7
    * - Setup across a boundary
      - **-81.8**
+     - **-75.9**
      - +125.2
+     - +129.8
    * - Setup, top only
      - **-37.5**
+     - **-0.2**
      - +175.5
+     - +184.2
    * - Hold inside a partition
      - +0.9
+     - +0.9
+     - **-25.3**
      - **-25.3**
    * - Hold across a boundary
      - above +392.1
+     - above +354.3
      - **-22.0**
+     - **-28.9**
    * - Hold, top only
      - **-47.4**
+     - **-28.2**
      - **-85.7**
+     - **-69.6**
    * - Insertion delay, latest sink
      - **658.4** (limit 595)
+     - **618.1**
      - 457.6
+     - 426.4
    * - Skew over 34,080 sinks
      - **176.8** (limit 100)
+     - **150.3**
      - 145.5
+     - 126.9
 
-In shift mode the worst hold is -25.3 ps inside the engine, -21.9 ps across
-a boundary and -43.0 ps in the top at FF, and every shift path meets setup.
-Insertion delay and skew are measured in functional mode only, since OpenSTA
-passes no clock edge through a gate whose test enable is held. The script
-refuses a run with an engine's extraction left out (40,061 nets without
+On the routed top the worst setup across a boundary runs from ``scan_in[23]``,
+whose functional-mode budget is 40% of the period, over 200 ps of top wire
+to the expander's edge and through four hold buffers inside it (210 ps) to a
+scan input. In shift mode every path meets setup, and the worst hold at FF is
+-25.3 ps inside the engine, -28.8 ps across a boundary and -40.8 ps in the
+top. Insertion delay and skew are measured in functional mode only, since
+OpenSTA passes no clock edge through a gate whose test enable is held. The
+script refuses a run with an engine's extraction left out (40,061 nets without
 parasitics) and one with a 400 ps setup uncertainty (setup -301.5 ps inside a
 partition), as ``make flat-fault-spef`` and ``make flat-fault-slack`` require.
 
-Clock arrival at SS by group, flat (from ``func_ss_clock.rpt``):
+Clock arrival at SS by group, flat on the routed top (from
+``func_ss_clock.rpt``; the global-route figures in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -143,34 +222,56 @@ Clock arrival at SS by group, flat (from ``func_ss_clock.rpt``):
      - Latest
    * - Top flops
      - 4,624
-     - 496.6
-     - 533.5
-     - 658.4
+     - 469.1 (496.6)
+     - 507.6 (533.5)
+     - 618.1 (658.4)
    * - Banks
      - 8
-     - 539.0
-     - 549.9
-     - 561.6
+     - 527.8 (539.0)
+     - 533.4 (549.9)
+     - 537.5 (561.6)
    * - North engines (0, 1)
      - 2 x 5,625
-     - 525.8
-     - 537.5
-     - 565.0
+     - 518.3 (525.8)
+     - 530.2 (537.5)
+     - 558.1 (565.0)
    * - South engines (2, 3)
      - 2 x 5,625
-     - 544.3
-     - 556.2
-     - 584.0
+     - 520.1 (544.3)
+     - 532.4 (556.2)
+     - 560.6 (584.0)
    * - Expander
-     - 6,948
-     - 481.6
-     - 503.1
-     - 531.2
+     - 6,946
+     - 467.8 (481.6)
+     - 489.3 (503.1)
+     - 517.4 (531.2)
 
-The latest sinks are the scheduler's job registers beside engine 1
-(``u_scheduler.job_tone[0]``), on a leaf that the tree builder fed over a
-128 um wire. Without that leaf the spread is about 100 ps. The expander runs
-20 ps ahead of the engines and the south engines 19 ps behind the north ones.
+The latest sink is now the core reset synchronizer's first stage
+(``u_core_reset.u_sync.stage1``, 618.1 ps), and the scheduler's job registers
+beside engine 1, fed over a 145 um wire from the middle of the die, come next.
+The expander runs 41 ps ahead of the engines.
+
+Tree on the rebuilt partitions
+------------------------------
+
+The top was built again through global route on the first build of
+:doc:`partition-rebuild` (short leaves, leaf-ordered chains), with the same
+scripts, so that the delay chain trim and the chain order could be judged at
+the top. This build is a trial on its way to the next route, and its figures
+are estimates from the placement and the global route.
+
+- The trim found the register tree's six delay buffers behind the wire buffers
+  and took five off (tree log: ``register tree: 5 delay buffers removed``).
+- Reordering moved 3,416 of the top's scan inputs, left 473 links between
+  leaves and removed 41 buffers that had fed only a scan input.
+- Hold repair at a 20 ps margin inserted 6,200 buffers and met its margin
+  (``final ... 20.003``), where the routed top above had given up at -76.7 ps.
+  After the tree hold was +18.6 ps at FF and +22.8 ps at SS.
+- Setup after the tree was -30.3 ps at SS (TNS -82.1), and -50.9 ps at global
+  route (TNS -230.6), with no overflow. The worst path is a bank read into the
+  crossbar's response register. The bank is clocked at 565 ps on its delay
+  chain, its read data crosses the strip behind one BUFx3 that takes 332 ps,
+  and the response register behind its clock gate is clocked at 464 ps.
 
 Scan and four-state checks
 --------------------------
