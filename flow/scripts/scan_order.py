@@ -18,6 +18,20 @@ def read_chains(path):
     return chains
 
 
+def feeds(source_net, net):
+    """Whether net is source_net or hangs on it through buffers."""
+    for _ in range(16):
+        if net is None:
+            return False
+        if net.getName() == source_net.getName():
+            return True
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None or not driver.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return False
+        net = next((iterm.getNet() for iterm in driver.getInst().getITerms() if iterm.isInputSignal()), None)
+    return False
+
+
 def reorder(flops, leaf_of):
     """Visit each clock leaf once, in the order the chain first reaches it, and keep the last flop last."""
     last = flops[-1]
@@ -57,6 +71,9 @@ def main():
             leaf_of[name] = net.getName() if net is not None else ""
         # A link that keeps its flops keeps its wire, buffers included. The first flop stays first.
         original = dict(zip(chain["flops"][1:], chain["flops"][:-1]))
+        for name, before in original.items():
+            if not feeds(insts[before].findITerm("QN").getNet(), insts[name].findITerm("SI").getNet()):
+                sys.exit(f"scan_order: {name} is not fed by {before} as scan_chains.txt says")
         flops = reorder(chain["flops"], leaf_of)
         for index, name in enumerate(flops[1:], start=1):
             before = flops[index - 1]
@@ -66,23 +83,25 @@ def main():
                 continue
             scan_input = insts[name].findITerm("SI")
             if scan_input.getNet() is not None:
-                released.append(scan_input.getNet())
+                released.append(scan_input.getNet().getName())
             scan_input.disconnect()
             scan_input.connect(insts[before].findITerm("QN").getNet())
             changed_links += 1
         chain["flops"] = flops
 
-    # A buffer that fed only a scan input is left without a load.
+    # A buffer that fed only a scan input is left without a load. Nets go by name, since one net can
+    # be released twice and is gone after the first time.
     removed = 0
     pending = list(released)
     while pending:
-        net = pending.pop()
-        if net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+        net = block.findNet(pending.pop())
+        if net is None or net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
             continue
         for iterm in list(net.getITerms()):
             inst = iterm.getInst()
             if iterm.isOutputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
-                upstream = [other.getNet() for other in inst.getITerms() if other.isInputSignal() and other.getNet() is not None]
+                upstream = [other.getNet().getName() for other in inst.getITerms()
+                            if other.isInputSignal() and other.getNet() is not None]
                 odb.dbInst_destroy(inst)
                 removed += 1
                 pending.extend(upstream)
