@@ -5,8 +5,9 @@ Records: :doc:`trial-netlist` (bench, mutants, synthesis and placement of every
 level), :doc:`ir-early` (static IR drop of the placed top grid),
 :doc:`partition-tree` (clock trees and global route of both partitions),
 :doc:`rtl-freeze` (coverage and frozen outlines), :doc:`partition-route`
-(both partitions routed on the frozen outlines) and :doc:`top-route` (the
-top's clock trunk, route and flat checks).
+(both partitions routed on the frozen outlines), :doc:`top-route` (the
+top's clock trunk, route and flat checks) and :doc:`partition-rebuild` (both
+partitions rebuilt for hold, clock slew and IR drop).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -104,13 +105,67 @@ area after the stage, macros excluded.
      - 5,904.2 (51.6%)
    * - :doc:`top-route`
      - smc_top
-     - global route (detailed route unfinished)
+     - global route
      - -17.5
      - -219.1
      - -76.7 (FF, after tree)
      - 0
      - not run
      - 86,891 with banks and partitions (57%)
+   * - :doc:`top-route`
+     - smc_top
+     - GDS
+     - -29.4
+     - -58.8
+     - -69.6 (FF)
+     - 0
+     - 0 (router)
+     - 86,891 with banks and partitions (57.2%)
+   * - :doc:`partition-rebuild`, first build
+     - smc_engine
+     - GDS and views
+     - +43.8
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,167.5 (53.4%)
+   * - :doc:`partition-rebuild`, first build
+     - smc_expander
+     - GDS and views
+     - +84.7
+     - 0
+     - -4.9 (FF)
+     - 0
+     - 0 (router)
+     - 5,637.5 (49.3%)
+   * - :doc:`top-route`, tree on the first rebuild
+     - smc_top
+     - global route
+     - -50.9
+     - -230.6
+     - +18.6 (FF, after tree)
+     - 0
+     - not run
+     - 86,154 with banks and partitions (57%)
+   * - :doc:`partition-rebuild`, denser straps
+     - smc_engine
+     - GDS and views
+     - +38.9
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 (router)
+     - 6,167.5 (53.4%)
+   * - :doc:`partition-rebuild`, denser straps, 15 ps hold margin
+     - smc_expander
+     - GDS and views
+     - +48.8
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 5,857.7 (51.2%)
 
 .. toctree::
    :hidden:
@@ -121,3 +176,4 @@ area after the stage, macros excluded.
    rtl-freeze
    partition-route
    top-route
+   partition-rebuild

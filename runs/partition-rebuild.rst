@@ -40,7 +40,15 @@ Changes
   so that it visits each clock leaf once and keeps its first and last flop.
   Links whose two flops stay neighbours keep their wires.
 - M5 pairs centered on the core, and M5 straps every 1.08 um over the register
-  files.
+  files (first build). The engine's sign-off then read 0.545% on VDD, now at
+  the register files' clock buffers (3.81 mV at ``clkbuf_macro_0``), which
+  stand 2 um of M2 rail from the next M5 pair, and 3.0 mV at the files. The
+  second build halved the M5 pitch to 2.7 um and widened the straps over the
+  files to 0.216 um, so that each crossing of an M4 strap has two cuts.
+- The expander's hold margin went from 10 to 15 ps in the second build. At
+  10 ps its routed block missed by 4.9 ps at two input ports (``scan_in[0]``,
+  ``cfg_tones[1]``), whose budget counts from the ungated tree while the
+  capturing flops sit behind clock gates.
 - The search for the tree builder's delay chain passes through plain buffers,
   which matters only at the top, where wire buffers stand in front of it.
 
@@ -100,7 +108,7 @@ Results
 -------
 
 Figures are from the routed database with its own extraction, one mode and
-corner a session, except the sign-off lines.
+corner a session, except the sign-off lines. "Now" is the second build.
 
 .. list-table::
    :header-rows: 1
@@ -114,39 +122,85 @@ corner a session, except the sign-off lines.
      - 39,377 (15.4%)
      - 38,621 (15.6%)
      - 35,245 (10.4%)
-     - EXPANDER_CELLS
+     - 34,263 (10.7%)
+   * - Hold buffers after the tree
+     - 2,232
+     - 1,412
+     - 6,012
+     - 4,926
    * - Utilization (target)
      - 53.7% (54%)
      - 53.4% (54%)
      - 51.6% (52%)
-     - EXPANDER_UTIL
+     - 51.2% (52%)
    * - Router violations
      - 0
      - 0
      - 0
-     - EXPANDER_DRC
+     - 0
    * - Wire length
      - 162,637 um
-     - 163,928 um
+     - 164,293 um
      - 138,222 um
-     - EXPANDER_WIRE
+     - 145,743 um
    * - Setup at SS, func
      - +56.7 ps
-     - +43.8 ps
+     - +38.9 ps
      - +69.3 ps
-     - EXPANDER_SETUP
+     - +48.8 ps
    * - Hold at FF, func and shift
      - -25.3 ps
-     - +2.6 and +2.2 ps
+     - +0.8 and +4.4 ps
      - -17.1 ps
-     - EXPANDER_HOLD
+     - +1.8 and +10.7 ps
    * - Clock latency at SS, flops (mean)
      - 300.0 ps
-     - 309.7 ps
+     - 312.1 ps
      - 296.5 ps
-     - EXPANDER_LATENCY
+     - 309.0 ps
    * - Spread over all sinks at SS
      - 38.4 ps
-     - 35.9 ps
+     - 37.7 ps
      - 49.6 ps
-     - EXPANDER_SPREAD
+     - 59.3 ps
+   * - Sign-off IR drop, VDD and VSS
+     - 0.676%, 0.664%
+     - 0.27%, 0.27%
+     - 0.675%, 0.663%
+     - 0.22%, 0.27%
+   * - Sign-off
+     - 24 groups pass; slack, clocks, ir open
+     - **SIGNOFF PASS**, 27 groups (setup +38.9 ps, hold +0.6 ps)
+     - 24 groups pass; slack, clocks, ir open
+     - **SIGNOFF PASS**, 27 groups (setup +48.8 ps, hold +9.9 ps)
+
+The first build, with the coarser M5 straps, gave the engine +43.8 ps of setup
+and +2.6 ps of hold, and its sign-off run passed slack and clocks (hold slack
+2.4 ps) with IR drop at 0.545% and 0.488%. The first build of the expander
+(10 ps margin, 1,859 hold buffers) missed hold by 4.9 ps as described, at
+49.3% utilization.
+
+In the second build the engine's worst IR drop is still at the register files'
+clock buffers (1.87 mV on VDD at ``clkbuf_macro_0``) and at the files
+themselves on VSS (1.89 mV at ``u_qacc.u_ram``). The two types land within
+3.1 ps of each other in mean latency. The extra tree level of the short leaves
+added about 12 ps to it.
+
+The engine's first sign-off run of the second build failed only on its
+pending rows (``nothing fails under the pending row smc_engine:ir:drop/*:
+remove the row``). The rows were removed and the run repeated, with the result
+above.
+
+``make scan-flush`` passed on both routed partitions, with every chain in its
+new order, and ``make four-state`` passed with both routed partition netlists
+in place of their RTL.
+
+Open
+----
+
+- The engine's hold passes by 0.6 ps in its sign-off run (0.8 ps in the
+  flow's own report), and neither block has yet been timed flat in a routed
+  top. A repair at global
+  route, with the global route's parasitics, would leave margin without
+  buffering every scan input.
+- The top has not been routed on these partitions yet.

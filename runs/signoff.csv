@@ -8,26 +8,26 @@ smc_engine,core_area_um2,11547.7
 smc_engine,die_area_um2,11780.9
 smc_engine,excepted_endpoints,0
 smc_engine,exceptions,4
-smc_engine,hold_slack_ns,0.002446
+smc_engine,hold_slack_ns,0.00056
 smc_engine,period_ns,0.941
-smc_engine,power_mw,35.9019
-smc_engine,setup_slack_ns,0.043836
+smc_engine,power_mw,35.9267
+smc_engine,setup_slack_ns,0.038926
 smc_engine,synth_cells,37839
 smc_engine,timed_endpoints,23010
-smc_engine,wire_length_um,163928
+smc_engine,wire_length_um,164294
 smc_expander,bench_read_latency_max,4
 smc_expander,bench_read_latency_min,4
 smc_expander,bench_rotation_cordics,1
 smc_expander,bench_tone_cycles,495.19
-smc_expander,cell_area_um2,5393.08
+smc_expander,cell_area_um2,5346.6
 smc_expander,core_area_um2,11431.9
 smc_expander,die_area_um2,11664
 smc_expander,excepted_endpoints,0
 smc_expander,exceptions,4
-smc_expander,hold_slack_ns,-0.01707
+smc_expander,hold_slack_ns,0.009876
 smc_expander,period_ns,0.941
-smc_expander,power_mw,24.8632
-smc_expander,setup_slack_ns,0.072877
+smc_expander,power_mw,25.206
+smc_expander,setup_slack_ns,0.0488
 smc_expander,synth_cells,28926
 smc_expander,timed_endpoints,28742
-smc_expander,wire_length_um,138222
+smc_expander,wire_length_um,145743

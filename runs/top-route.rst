@@ -141,6 +141,56 @@ The search for that chain now passes through wire buffers (see
 :doc:`partition-rebuild`), so the next top build trims it as the partitions'
 is trimmed. The routed ECO stays off.
 
+Sign-off
+--------
+
+``signoff run signoff/smc_top.toml --record -j 4`` on the routed top, with the
+partitions of :doc:`partition-route` as hardened macros. The kernel killed the
+run for lack of memory after 95 minutes, in its drc group, with the sign-off
+process at 27 GB while two partition routes shared the machine:
+
+.. code-block:: text
+
+    Out of memory: Killed process 15802 (python3) total-vm:31710284kB, anon-rss:27042488kB
+
+drc, lvs, routing, macros, mutants and levels were therefore not judged, and
+the run wrote no record. Twenty-two groups finished. Lock, size, design, equiv,
+bench, coverage, rtl, gatesim, placement, grid, power, parasitics, corners,
+exceptions, constrained, sdc and crossings passed, and the groups below did
+not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst item (tool's line, shortened)
+     - Cause
+   * - structure
+     - ``constant_output: apb_prdata[12], apb_prdata[13], apb_prdata[15]``
+     - No register defines these bits. They are now listed under
+       ``[[allow]]`` with that reason, and ``--only structure`` then passed
+       (``constant outputs that are listed: 3``).
+   * - electrical
+     - ``slew/func/SS: 108 pins over; worst u_input.rpt_valid$_SDFF_PP0_/SI
+       0.6975 ns (at most 0.32)``
+     - Long top wires (scan links across the strip, port nets) that no repair
+       saw after routing
+   * - slack
+     - ``setup/func/SS: -0.021014 ns, scan_in[9] to u_engine1/scan_in[0]``,
+       ``output_setup/func/SS: -0.003971 ns``, ``hold/func/FF: -0.069638 ns
+       ... 151 of 13065 endpoints miss``
+     - Scan ports' functional-mode budget over long top wires, and the gated
+       against ungated branches above
+   * - clocks
+     - ``port_skew/func/SS/clk: 0.10697 ns (at most 0.04705),
+       u_input.credits[1]$_SDFF_PP0_/CLK at 0.5786, mean 0.4716; 94 of 181
+       port registers over``, ``slew/func/TT: 85.292 ps (at most 60)``
+     - The port registers sit on both kinds of branch and on the late leaves
+   * - ir
+     - ``drop/VDD: 1.9504 % (at most 1.7), 13.7 mV at u_engine1``,
+       ``drop/VSS: 2.0419 %``
+     - Each engine draws 35 mW through its M6 pins, reached from M7 only
+
 Flat checks
 -----------
 
@@ -286,9 +336,12 @@ their RTL.
 Next
 ----
 
-- Finish the top's detailed route alone on the machine, then its GDS, the
-  sign-off run and the flat checks on extracted parasitics.
-- Repair hold before detailed routing in every level, with the margin that
-  routing takes (27 to 35 ps in the partitions).
-- Balance the top's gated and ungated branches, and feed the late leaf beside
-  engine 1 from the trunk, before the next route.
+- Build the top again on the partitions of :doc:`partition-rebuild`, with the
+  trimmed register tree and leaf-ordered chains tried above, and repair slew
+  and setup after global route, where the crossbar's bank reads and the long
+  scan wires first show their real load.
+- Move the bank clocks earlier (they launch the crossbar's worst path) and
+  put the top's port registers on branches within the port skew limit.
+- Strengthen the top grid over the engines (13.7 mV at their pins).
+- Run the top's sign-off with drc in a run of its own, on a machine with
+  nothing else running.

@@ -11,13 +11,14 @@ scheduler, the output mux and the APB registers.
 ![Engine after routing](runs/smc_engine_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit ba40153) and its
-coverage is in CI. Both partition types are routed to GDS and timing views on
-their frozen outlines, with no router violations, and their own sign-off runs
-leave hold, clock slew and IR drop open (`signoff/pending`). The top is built
-on those views through global route with no overflow. Its detailed route had
-not finished when this was written, so the top has no GDS and no sign-off run
-yet. Flat timing, insertion delay and skew are measured with the partitions'
-extracted parasitics and the top's global-route estimates.
+coverage is in CI. Both partition types were rebuilt with short clock leaves,
+scan chains ordered by clock leaf and a denser power grid, and each now gives
+**SIGNOFF PASS** in its own sign-off run. The top is routed to GDS on the
+partitions' previous build. Its sign-off run leaves data slew, setup and hold,
+clock port skew and slew, and IR drop open, and was killed for memory before
+drc, lvs, routing and levels. Flat timing, insertion delay and skew are
+measured on that routed top. All open items stand in `signoff/pending` with
+their figures.
 
 ## Targets
 
@@ -25,29 +26,29 @@ extracted parasitics and the top's global-route estimates.
 |---|---|---|---|
 | Tone interval x rotation CORDICs | at most 512 | 495.19 x 1 | bench `+test=workload` |
 | Read latency, every bank | equal, at most 5 | 4 on every engine | bench `+test=workload` |
-| Setup at SS, partitions routed | 0 ps | engine +56.7, expander +69.3 | partition route |
-| Hold at FF and TT, partitions routed | 0 ps | engine -25.3 (FF), -15.7 (TT); expander -17.1 (FF), -8.2 (TT) | partition route, sign-off |
-| Setup at SS, top at global route | 0 ps | -17.5 | top route |
-| Hold at FF, top after the tree | 0 ps | -76.7 | top route |
-| Flat setup and hold, both levels | 0 ps | setup -81.8 across a boundary (SS), hold -85.7 in the top (FF); top at global-route estimates | top route, flat timing |
-| Partition insertion delay at SS | plan 180 ps, equal for both types | engine 300.0, expander 296.5 | partition route |
-| Insertion delay, flat, at SS | 595 ps | 658.4 (top at global-route estimates) | top route, flat timing |
-| Skew over all sinks, flat, at SS | 100 ps | 176.8 (top at global-route estimates) | top route, flat timing |
-| Clock slew at TT | 60 ps | engine 106.0, expander 103.8 | partition sign-off |
-| SLVT share | at most 35% | engine 15.4%, expander 10.4% (routed) | partition route |
-| Utilization, square outlines | engine 54%, expander 52% | 53.7% and 51.6% (routed) | partition route |
+| Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | partition rebuild |
+| Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | partition rebuild, sign-off |
+| Setup at SS, top routed | 0 ps | -29.4 | top route |
+| Hold at FF, top routed | 0 ps | -69.6 | top route |
+| Flat setup and hold, both levels | 0 ps | setup -75.9 across a boundary (SS), hold -69.6 in the top (FF) | top route, flat timing |
+| Partition insertion delay at SS | plan 180 ps, equal for both types | engine 312.1, expander 309.0 | partition rebuild |
+| Insertion delay, flat, at SS | 595 ps | 618.1 | top route, flat timing |
+| Skew over all sinks, flat, at SS | 100 ps | 150.3 | top route, flat timing |
+| Clock slew at TT | 60 ps | both partitions pass sign-off, top 85.3 | partition rebuild, top route sign-off |
+| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 4.4% (routed) | partition rebuild, top route |
+| Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
-| Static IR drop, partitions | 0.3% | engine 0.676%, expander 0.675% (VDD) | partition sign-off |
-| Static IR drop, top | 1.7% | 1.22% VDD, 1.21% VSS, estimated loads, placed top | early IR run |
+| Static IR drop, partitions | 0.3% | engine 0.27% and 0.27%, expander 0.22% and 0.27% (VDD and VSS) | partition rebuild, sign-off |
+| Static IR drop, top | 1.7% | 1.95% VDD, 2.04% VSS | top route, sign-off |
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
 
-Figures come from the runs in [runs/](runs/index.rst): the partition route
-and top route records at commit 2132c90 and the one that adds them, RTL
-freeze at ba40153, the trial netlist at f277476. The cell counts are above the
-plan (engine 39,377 routed against 21,000, expander 35,245 against 18,000),
-within the locked limits.
+Figures come from the runs in [runs/](runs/index.rst): the partition rebuild
+record at commit 02001fb, the top route record at commit 3a988a0 on the
+partitions of the partition route record, RTL freeze at ba40153, the trial
+netlist at f277476. The engine has 38,621 cells routed against the plan's
+21,000, and the expander 34,263 against 18,000, within the locked limits.
 
 ## Layout of the repository
 
@@ -82,7 +83,8 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
   pictures; `make place LEVEL=smc_engine` builds one level.
 - `make scan-flush LEVEL=...` flushes every chain of a placed level.
 - `make route gds views LEVEL=...` takes a level through the clock tree,
-  routing, the timing ECO (where `ROUTE_ECO` is on), fill, GDS and, for a
+  global and detailed routing (each saved, so a change to the second reruns
+  only it), the timing ECO (where `ROUTE_ECO` is on), fill, GDS and, for a
   partition, its timing views, one corner a session.
 - `make flat` times the whole block flat from every level's routed netlist and
   parasitics and measures insertion delay and skew at every sink;
