@@ -195,10 +195,18 @@ if {[llength $chain] > 0} {
       }
     }
   }
+  # Only flops of the chain's own clock count. At the top the APB clock's registers and the
+  # unconnected partition and bank clock pins would otherwise widen the spread, and trimming then
+  # set the ungated tree 95 ps ahead of the gated branches.
+  foreach clock [all_clocks] {
+    if {[get_full_name [get_property $clock sources]] eq $::env(CTS_CLOCK_PORT)} {
+      set chain_clock $clock
+    }
+  }
   set chain_arrivals {}
   set other_arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {[catch {get_property $pin arrival_max_rise} arrival] || ![string is double -strict $arrival]} {
+  foreach pin [all_registers -clock_pins -clock $chain_clock] {
+    if {[catch {get_property $pin arrival_max_rise} arrival] || ![string is double -strict $arrival] || $arrival <= 0} {
       continue
     }
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]

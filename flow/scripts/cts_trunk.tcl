@@ -13,12 +13,12 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set trunk_count 0
 
-proc trunk_buffer {input x y} {
+proc trunk_buffer {input x y {kind trunk}} {
   global block trunk_master trunk_count
-  set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$trunk_count]
+  set buffer [odb::dbInst_create $block $trunk_master clkbuf_${kind}_$trunk_count]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clknet_trunk_$trunk_count]
+  set output [odb::dbNet_create $block clknet_${kind}_$trunk_count]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
@@ -72,9 +72,27 @@ dict for {row iterms} $rows {
     set y [expr {$middle_y + ($pin_y > $middle_y ? 1 : -1) * ($half - $across)}]
   }
   set net [trunk_buffer $trunk_net $x $y]
+  # Each pin gets a buffer of its own beside it. Two pins 90 um either side of one row buffer
+  # had a clock slew of 135 ps at SS.
   foreach iterm $iterms {
-    $iterm connect $net
-    puts [format "%s on %s at %.1f %.1f" [[$iterm getInst] getName] [$net getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set box [$iterm getBBox]
+    set inst_box [[$iterm getInst] getBBox]
+    set gap [ord::microns_to_dbu 3]
+    set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$buffer_x >= [$inst_box xMax] - $gap} {
+      set buffer_x [expr {[$inst_box xMax] + $gap}]
+    } elseif {$buffer_x <= [$inst_box xMin] + $gap} {
+      set buffer_x [expr {[$inst_box xMin] - $gap}]
+    } elseif {$buffer_y >= [$inst_box yMax] - $gap} {
+      set buffer_y [expr {[$inst_box yMax] + $gap}]
+    } else {
+      set buffer_y [expr {[$inst_box yMin] - $gap}]
+    }
+    set pin_net [trunk_buffer $net $buffer_x $buffer_y pin]
+    $iterm connect $pin_net
+    puts [format "%s on %s at %.1f %.1f, from %s at %.1f %.1f" [[$iterm getInst] getName] [$pin_net getName] \
+      [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y] [$net getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
 
@@ -96,6 +114,164 @@ proc view_latency {master} {
   }
   utl::error FLW 21 "no clock tree latency for $master in its slow view"
 }
+
+# LEAF BALANCE
+# The tree's wire repair buffers long branches after they are balanced, so the leaves across the
+# strip came up to 100 ps after the median register, and others 50 ps before it. Each leaf of the
+# ungated tree further than CLOCK_LEAF_TOLERANCE_PS from the median is corrected one stage a round:
+# an early one gets delay buffers at its input, and a late one is fed again from an earlier buffer of
+# its branch through a chain laid along the way. Feeding a far leaf loads the buffer that feeds it,
+# so every leaf is measured again after each round.
+proc leaf_mean {leaf} {
+  set total 0.0
+  set count 0
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![catch {get_property $pin arrival_max_rise} arrival] && [string is double -strict $arrival]} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc driver_of {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc chain_buffer {name net x y} {
+  global block trunk_master
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
+    if {![[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set tolerance $::env(CLOCK_LEAF_TOLERANCE_PS)
+set stage_ps $::env(CLOCK_TRUNK_STAGE_PS)
+set segment [ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(MACRO_CLOCK_LEAVES) [$inst getName]]} {
+    lappend leaves [$inst getName]
+  }
+}
+set chains [dict create]
+set fed [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set median [register_median]
+  set changed 0
+  foreach name $leaves {
+    set leaf [$block findInst $name]
+    set offset [expr {[leaf_mean $leaf] - $median}]
+    if {abs($offset) <= $tolerance} {
+      continue
+    }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set count [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
+    set least [expr {[dict exists $fed $name] ? [dict get $fed $name] : 0}]
+    set steps [expr {max(-1, min(1, round(-$offset / $stage_ps)))}]
+    if {$steps > 0} {
+      set net [[$leaf findITerm A] getNet]
+      [$leaf findITerm A] disconnect
+      for {set stage $count} {$stage < $count + $steps} {incr stage} {
+        set net [chain_buffer clkdelay_${name}_$stage $net $leaf_x $leaf_y]
+      }
+      [$leaf findITerm A] connect $net
+      dict set chains $name [expr {$count + $steps}]
+      puts [format "%s: %.1f ps early, %d delay buffers added" $name [expr {-$offset}] $steps]
+      set changed 1
+    } elseif {$count > $least} {
+      set steps [expr {max($steps, $least - $count)}]
+      for {set stage [expr {$count - 1}]} {$stage >= $count + $steps} {incr stage -1} {
+        set buffer [$block findInst clkdelay_${name}_$stage]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+      dict set chains $name [expr {$count + $steps}]
+      puts [format "%s: %.1f ps late, %d delay buffers removed" $name $offset [expr {-$steps}]]
+      set changed 1
+    } elseif {![dict exists $fed $name]} {
+      # The latest buffer up the branch from which a chain, a buffer every CLOCK_TRUNK_STEP, still arrives in
+      # time, counting the wire as the bank feeds do
+      set goal [expr {[get_property [get_pins $name/A] arrival_max_rise] - $offset}]
+      set tap NULL
+      set inst [driver_of $leaf]
+      # The trunk's own buffers lie ahead of the root delay, which the chain would then miss.
+      while {$inst ne "NULL" && [$inst findITerm A] ne "NULL" && ![string match clkbuf_trunk_* [$inst getName]]} {
+        lassign [$inst getLocation] tap_x tap_y
+        set distance [expr {abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)}]
+        set needed [expr {max(1, int(ceil(double($distance) / $segment)))}]
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        if {$arrival + $::env(MACRO_CLOCK_FEED_PS_PER_UM) * [ord::dbu_to_microns $distance] + $stage_ps <= $goal} {
+          set tap $inst
+          break
+        }
+        set inst [driver_of $inst]
+      }
+      if {$tap eq "NULL"} {
+        puts [format "%s: %.1f ps late, and no buffer up its branch is early enough" $name $offset]
+        dict set fed $name 0
+        continue
+      }
+      set net [[$tap findITerm Y] getNet]
+      [$leaf findITerm A] disconnect
+      for {set stage 0} {$stage < $needed} {incr stage} {
+        set fraction [expr {double($stage) / $needed}]
+        set net [chain_buffer clkdelay_${name}_$stage $net \
+          [expr {$tap_x + $fraction * ($leaf_x - $tap_x)}] [expr {$tap_y + $fraction * ($leaf_y - $tap_y)}]]
+      }
+      [$leaf findITerm A] connect $net
+      dict set chains $name $needed
+      dict set fed $name $needed
+      puts [format "%s: %.1f ps late, fed from %s, %.1f um away, through %d buffers" $name $offset [$tap getName] \
+        [ord::dbu_to_microns $distance] $needed]
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+estimate_parasitics -placement
+set median [register_median]
+set spread {}
+foreach name $leaves {
+  lappend spread [expr {[leaf_mean [$block findInst $name]] - $median}]
+}
+puts [format "leaf balance: %d leaves from %.1f to %.1f ps about the median register" [llength $leaves] \
+  [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
 # TOP ROOT DELAY
 set_propagated_clock [all_clocks]
@@ -230,3 +406,4 @@ if {[info exists feed_macros]} {
       [ord::dbu_to_microns $best] $target]
   }
 }
+

@@ -15,10 +15,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 5.0
-# The M9 offset puts a whole strap of each rail under every bump pad (VDD on
-# x = 5 + 10k um, VSS on x = 1.8 + 10k um), so the bumps need no extra metal.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) \
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.3 -pitch $::env(PDN_MESH_PITCH) -offset 5.0
+# At a 5 um pitch every bump pad covers whole M9 straps of its own rail, so the bumps need no extra metal.
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.3 -pitch $::env(PDN_MESH_PITCH) \
   -offset $::env(PDN_M9_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,7 +1,13 @@
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 
-load_stage 6_cts.odb
+# A level that repairs after global routing loads the fast corner too, for hold.
+set repair [expr {[env_list GROUTE_REPAIR] eq "1"}]
+if {$repair} {
+  load_corners 6_cts.odb {ss ff}
+} else {
+  load_stage 6_cts.odb
+}
 setup_clocked_timing $::env(SDC_FUNC)
 setup_layers
 set reports $stage_dir/reports
@@ -15,6 +21,26 @@ global_route \
   -congestion_iterations 100 \
   -verbose
 estimate_parasitics -global_routing
+
+# REPAIR
+# Long top wires first show their load here: scan links across the strip, port nets and the
+# crossbar's bank reads. Slew, setup at the slow corner and hold at the fast one are repaired on
+# the global route's parasitics, and only the nets that the repair or legalization touched are rerouted.
+if {$repair} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent 40
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  check_placement -verbose
+  connect_supplies
+}
 report_stage 7_1_groute
 
 # ANTENNAS
