@@ -535,7 +535,9 @@ Power grid and IR drop
 - The top adds M5 and M6 straps over its own cells and over the banks (whose
   supply pins are M4 straps), M7 straps over the bank rows and the strip, and
   an M8 and M9 mesh over the whole die that reaches the partitions' M6 pins
-  through stacked vias.
+  through stacked vias. As built, the M7 straps run over the whole die at a
+  2.7 um pitch per rail, and the M8 and M9 straps are 1.2 um wide at a 5 um
+  pitch per rail.
 - The chip feeds the block from M9 at bumps, which we take as a 50 um grid for
   each rail. Each bump is modeled as the strap points under a 16 um pad.
 
@@ -592,17 +594,29 @@ follows:
   root buffer at the clock pin north to the middle, with a buffer every 120 um
   and one at its end. Partitions whose pins share a row hang on one buffer on
   the trunk's axis at that row (the two north engines, the two south engines),
-  and the expander on a buffer halfway along its path, so every partition pin
-  is two stages past the trunk.
+  and the expander on a buffer halfway along its path. Each pin then has a
+  buffer of its own beside it, so every partition pin is three stages past the
+  trunk.
 - A partition whose registers come a stage or more before the latest gets
   delay buffers at its clock pin. The latency behind each pin is read from
   the slow timing view of the routed partition.
-- The tree builder clocks the top's own registers. Its root waits behind delay
-  buffers until its sinks meet the partitions' registers.
+- The tree builder clocks the top's own registers, with a buffer at least
+  every 100 um along its branches. Each leaf of the ungated register tree that
+  lies more than 25 ps from the median register is then corrected a stage at a
+  time, an early one with delay buffers at its input and a late one fed again
+  from an earlier buffer of its branch.
+- The root of the top's tree waits behind delay buffers until its sinks meet
+  the partitions' registers.
 - Each bank hangs on the nearest trunk buffer through a chain of delay buffers
   beside its clock pin, sized so that it meets the median of the top's flops.
   The register tree has no leaf near the north banks, and a single long wire
   from it clocked them up to 170 ps late.
+- The tree builder counts a wire by its straight length, but below M7 a top
+  wire cannot cross a partition. After detailed routing, a clock ECO feeds
+  again each clock gate or leaf whose registers arrive more than 25 ps after
+  the median, from an earlier buffer through a chain laid along the channels,
+  and gives registers more than 80 um from their leaf buffer a buffer of their
+  own.
 
 Timing budgets
 --------------

@@ -8,10 +8,15 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 # the routing session that follows routes only those nets.
 set mode $::env(ECO_MODE)
 set input [dict get {func 7_2_droute.odb shift 7_3_1_func.odb} $mode]
+if {$mode eq "func" && [env_list ECO_CLOCK] eq "1"} {
+  set input 7_3_0_clock.odb
+}
 set output [dict get {func 7_3_1_func.odb shift 7_3_2_shift.odb} $mode]
 load_corners $input {ss ff}
 setup_clocked_timing $::env(SDC_[string toupper $mode])
 setup_layers
+# Nets that a clock ECO added have no extracted parasitics, so they keep estimated ones.
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $stage_dir/7_2_droute.spef
 }

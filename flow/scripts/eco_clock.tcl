@@ -1,0 +1,360 @@
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
+
+# CLOCK ECO ON THE ROUTED TOP
+# The tree builder counts a clock wire by its straight length, but a top wire cannot cross a partition
+# below M7, so a branch whose wire has to go round one arrives late once routed. Each clock gate or
+# ungated leaf whose registers arrive more than CLOCK_LEAF_TOLERANCE_PS after the median register is fed
+# again from an earlier buffer up its branch, through a chain of buffers laid along the channels.
+load_stage 7_2_droute.odb ss
+setup_clocked_timing $::env(SDC_FUNC)
+setup_layers
+set block [ord::get_db_block]
+set spef $stage_dir/7_2_droute.spef
+
+# New nets get estimated parasitics and the routed ones keep their extracted ones.
+proc update_parasitics {} {
+  estimate_parasitics -placement
+  read_spef $::spef
+}
+
+proc driver_of {iterm} {
+  if {[$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Mean arrival at the registers behind a clock gate or buffer
+proc branch_mean {inst} {
+  set total 0.0
+  set count 0
+  set nets [list [[$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {![catch {get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise} arrival]
+                && [string is double -strict $arrival]} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
+    if {![[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# DETOUR
+# The shortest path of three straight pieces, turning at the ends' own coordinates or just outside a
+# partition's edge, that crosses no partition.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [env_list PARTITION_MASTERS]} {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc crosses {x0 y0 x1 y1} {
+  foreach box $::partitions {
+    lassign $box left bottom right top
+    if {$y0 == $y1 && $y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+      return 1
+    }
+    if {$x0 == $x1 && $x0 > $left && $x0 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+proc detour {x0 y0 x1 y1} {
+  set gap [ord::microns_to_dbu 5]
+  set levels_y [list $y0 $y1]
+  set levels_x [list $x0 $x1]
+  foreach box $::partitions {
+    lassign $box left bottom right top
+    lappend levels_y [expr {$bottom - $gap}] [expr {$top + $gap}]
+    lappend levels_x [expr {$left - $gap}] [expr {$right + $gap}]
+  }
+  set best {}
+  set best_length 0
+  foreach y $levels_y {
+    lappend candidates [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
+  }
+  foreach x $levels_x {
+    lappend candidates [list $x0 $y0 $x $y0 $x $y1 $x1 $y1]
+  }
+  foreach path $candidates {
+    set length 0
+    set blocked 0
+    foreach {ax ay} [lrange $path 0 end-2] {bx by} [lrange $path 2 end] {
+      if {$bx eq ""} {
+        break
+      }
+      if {[crosses $ax $ay $bx $by]} {
+        set blocked 1
+      }
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+    if {!$blocked && ($best eq "" || $length < $best_length)} {
+      set best $path
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    set best [list $x0 $y0 $x0 $y1 $x1 $y1 $x1 $y1]
+    set best_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return [list $best $best_length]
+}
+
+# The point at a given length along a path
+proc along {path distance} {
+  foreach {ax ay} [lrange $path 0 end-2] {bx by} [lrange $path 2 end] {
+    if {$bx eq ""} {
+      break
+    }
+    set piece [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$distance <= $piece} {
+      set fraction [expr {$piece > 0 ? double($distance) / $piece : 0.0}]
+      return [list [expr {round($ax + $fraction * ($bx - $ax))}] [expr {round($ay + $fraction * ($by - $ay))}]]
+    }
+    set distance [expr {$distance - $piece}]
+  }
+  return [lrange $path end-1 end]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+proc chain_buffer {name net x y} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lappend ::new_buffers $buffer
+  return $output
+}
+
+set new_buffers {}
+set touched_nets {}
+
+# FAR SINKS
+# A leaf that the tree builder gave a few registers far from the rest (100 um away for four APB clock
+# registers beside an engine) leaves them a slow clock edge. Registers further than twice CLOCK_ECO_STEP
+# from their leaf buffer get a buffer of their own beside them, fed from the leaf's net.
+set far [expr {2 * [ord::microns_to_dbu $::env(CLOCK_ECO_STEP)]}]
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far} {
+      lappend group $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $group] == 0} {
+    continue
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set output [chain_buffer clkeco_far_$far_count $net $x $y]
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend touched_nets $net
+  puts [format "%s: %d registers %.1f um from %s, fed by their own buffer" [$net getName] [llength $group] \
+    [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [$driver getName]]
+  incr far_count
+}
+
+# LATE BRANCHES
+update_parasitics
+set median [register_median]
+set tolerance $::env(CLOCK_LEAF_TOLERANCE_PS)
+set stage_ps $::env(CLOCK_TRUNK_STAGE_PS)
+set step [ord::microns_to_dbu $::env(CLOCK_ECO_STEP)]
+set chains [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match $::env(MACRO_CLOCK_LEAVES) $name]} {
+    continue
+  }
+  set input [clock_input $inst]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set offset [expr {[branch_mean $inst] - $median}]
+  if {$offset <= $tolerance} {
+    continue
+  }
+  set input_pin [get_pins $name/[[$input getMTerm] getName]]
+  set goal [expr {[get_property $input_pin arrival_max_rise] - $offset}]
+  lassign [$inst getLocation] sink_x sink_y
+  set tap NULL
+  set candidate [driver_of $input]
+  while {$candidate ne "NULL" && [$candidate findITerm A] ne "NULL" && ![string match clkbuf_trunk_* [$candidate getName]]} {
+    lassign [$candidate getLocation] tap_x tap_y
+    lassign [detour $tap_x $tap_y $sink_x $sink_y] path length
+    set arrival [get_property [get_pins [$candidate getName]/Y] arrival_max_rise]
+    if {$arrival + $::env(MACRO_CLOCK_FEED_PS_PER_UM) * [ord::dbu_to_microns $length] + $stage_ps <= $goal} {
+      set tap $candidate
+      break
+    }
+    set candidate [driver_of [$candidate findITerm A]]
+  }
+  if {$tap eq "NULL"} {
+    puts [format "%s: %.1f ps late, and no buffer up its branch is early enough" $name $offset]
+    continue
+  }
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  lappend touched_nets [$input getNet] [[$tap findITerm Y] getNet]
+  set net [[$tap findITerm Y] getNet]
+  $input disconnect
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set net [chain_buffer clkeco_${name}_$stage $net {*}[along $path [expr {$stage * $length / $count}]]]
+  }
+  $input connect $net
+  dict set chains $name [list $count $count]
+  puts [format "%s: %.1f ps late, fed from %s along %.1f um through %d buffers" $name $offset [$tap getName] \
+    [ord::dbu_to_microns $length] $count]
+}
+
+# Each chain is lengthened beside its clock gate or leaf until it lies within a stage of the median.
+for {set round 0} {$round < 4 && [dict size $chains] > 0} {incr round} {
+  update_parasitics
+  set changed 0
+  dict for {name counts} $chains {
+    lassign $counts count least
+    set inst [$block findInst $name]
+    set offset [expr {[branch_mean $inst] - $median}]
+    set steps [expr {round(-$offset / $stage_ps)}]
+    if {$steps == 0 || ($steps < 0 && $count <= $least)} {
+      continue
+    }
+    set input [clock_input $inst]
+    lassign [$inst getLocation] sink_x sink_y
+    if {$steps > 0} {
+      set net [$input getNet]
+      $input disconnect
+      for {set stage $count} {$stage < $count + $steps} {incr stage} {
+        set net [chain_buffer clkeco_${name}_$stage $net $sink_x $sink_y]
+      }
+      $input connect $net
+    } else {
+      set steps [expr {max($steps, $least - $count)}]
+      for {set stage [expr {$count - 1}]} {$stage >= $count + $steps} {incr stage -1} {
+        set buffer [$block findInst clkeco_${name}_$stage]
+        set output [[$buffer findITerm Y] getNet]
+        $input disconnect
+        $input connect [[$buffer findITerm A] getNet]
+        set new_buffers [lsearch -all -inline -not -exact $new_buffers $buffer]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+      }
+    }
+    dict set chains $name [list [expr {$count + $steps}] $least]
+    puts [format "%s: %.1f ps from the median, %+d buffers" $name $offset $steps]
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+}
+update_parasitics
+foreach name [dict keys $chains] {
+  puts [format "%s: registers %.1f ps from the median" $name [expr {[branch_mean [$block findInst $name]] - $median}]]
+}
+
+# LEGALIZATION AND RIP-UP
+# Only the new buffers move. The nets that lost or gained a pin lose their wires and are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {PLACED FIRM} && [lsearch -exact $new_buffers $inst] < 0} {
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[llength $new_buffers] > 0} {
+  detailed_placement
+}
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+foreach buffer $new_buffers {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched_nets [$iterm getNet]
+    }
+  }
+}
+set ripped 0
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+}
+check_placement -verbose
+connect_supplies
+puts [format "clock ECO: %d far groups, %d branches fed again, %d buffers, %d nets to route again" $far_count \
+  [dict size $chains] [llength $new_buffers] $ripped]
+save_stage 7_3_0_clock.odb
