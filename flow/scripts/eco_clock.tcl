@@ -158,6 +158,28 @@ proc along {path distance} {
   return [lrange $path end-1 end]
 }
 
+# A buffer left driving nothing is taken out, and the one ahead of it in turn, since the router
+# stops on a net with no load (DRT-0222).
+proc prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "[$driver getName]: drives nothing, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 proc chain_buffer {name net x y} {
   global block buffer_master
@@ -219,7 +241,7 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
   }
-  lappend touched_nets $net
+  lappend touched_nets [$net getName]
   puts [format "%s: %d registers %.1f um from %s, fed by their own buffer" [$net getName] [llength $group] \
     [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [$driver getName]]
   incr far_count
@@ -266,9 +288,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set count [expr {max(1, int(ceil(double($length) / $step)))}]
-  lappend touched_nets [$input getNet] [[$tap findITerm Y] getNet]
+  set old_net [$input getNet]
+  lappend touched_nets [$old_net getName] [[[$tap findITerm Y] getNet] getName]
   set net [[$tap findITerm Y] getNet]
   $input disconnect
+  prune $old_net
   for {set stage 0} {$stage < $count} {incr stage} {
     set net [chain_buffer clkeco_${name}_$stage $net {*}[along $path [expr {$stage * $length / $count}]]]
   }
@@ -342,13 +366,14 @@ foreach {inst status} $locked {
 foreach buffer $new_buffers {
   foreach iterm [$buffer getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend touched_nets [$iterm getNet]
+      lappend touched_nets [[$iterm getNet] getName]
     }
   }
 }
 set ripped 0
-foreach net [lsort -unique $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr ripped
   }
