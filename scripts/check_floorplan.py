@@ -299,6 +299,27 @@ def loads(net):
     return found, [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
 
 
+def next_link(net, seen):
+    """The first scan input or scan_out port behind a net, through buffers and inverters only."""
+    queue = [net]
+    while queue:
+        net = queue.pop(0)
+        sinks, ports = loads(net)
+        if any(port.getName().startswith("scan_out") for port in ports):
+            return next(port for port in ports if port.getName().startswith("scan_out"))
+        for sink in sinks:
+            if sink.getMTerm().getName() == "SI":
+                return sink
+        # A flop's output can feed its logic and the next scan input through separate buffers.
+        for sink in sinks:
+            inst = sink.getInst()
+            if inst.getName() in seen or not inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
+                continue
+            seen.add(inst.getName())
+            queue += [other.getNet() for other in inst.getITerms() if other.isOutputSignal() and other.getNet()]
+    return None
+
+
 def follow(iterm, prefix, seen):
     """The scan_out port that a chain reaches from this scan input, and the flops on the way."""
     length = 0
@@ -313,14 +334,12 @@ def follow(iterm, prefix, seen):
         outputs = [other for other in inst.getITerms() if other.isOutputSignal() and other.getNet()]
         if not outputs:
             return None, length
-        sinks, ports = loads(outputs[0].getNet())
-        if ports and any(port.getName().startswith("scan_out") for port in ports):
-            return ports[0].getName(), length
-        onward = [sink for sink in sinks if sink.getMTerm().getName() == "SI"]
-        onward += [sink for sink in sinks if sink.getInst().getMaster().getName().startswith(("BUF", "INV", "HB"))]
-        if not onward:
+        link = next_link(outputs[0].getNet(), seen)
+        if link is None:
             return None, length
-        iterm = onward[0]
+        if isinstance(link, odb.dbBTerm):
+            return link.getName(), length
+        iterm = link
 
 
 def check_chains(level, block, settings, stage):
