@@ -612,11 +612,12 @@ follows:
   The register tree has no leaf near the north banks, and a single long wire
   from it clocked them up to 170 ps late.
 - The tree builder counts a wire by its straight length, but below M7 a top
-  wire cannot cross a partition. After detailed routing, a clock ECO feeds
-  again each clock gate or leaf whose registers arrive more than 25 ps after
-  the median, from an earlier buffer through a chain laid along the channels,
-  and gives registers more than 80 um from their leaf buffer a buffer of their
-  own.
+  wire cannot cross a partition. The flow has a clock ECO for the routed top
+  that feeds again each clock gate or leaf whose registers arrive more than
+  25 ps after the median, from an earlier buffer through a chain laid along
+  the channels, and gives registers more than 80 um from their leaf buffer a
+  buffer of their own. It is off in the current build, since the reroute
+  after it takes as long as the first route.
 
 Timing budgets
 --------------

@@ -6,8 +6,9 @@ level), :doc:`ir-early` (static IR drop of the placed top grid),
 :doc:`partition-tree` (clock trees and global route of both partitions),
 :doc:`rtl-freeze` (coverage and frozen outlines), :doc:`partition-route`
 (both partitions routed on the frozen outlines), :doc:`top-route` (the
-top's clock trunk, route and flat checks) and :doc:`partition-rebuild` (both
-partitions rebuilt for hold, clock slew and IR drop).
+top's clock trunk, route and flat checks), :doc:`partition-rebuild` (both
+partitions rebuilt for hold, clock slew and IR drop) and :doc:`top-closure`
+(the top on the signed-off partitions).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -166,6 +167,33 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 5,857.7 (51.2%)
+   * - :doc:`top-closure`, first trial
+     - smc_top
+     - global route
+     - -83.5
+     - -5,341.3
+     - +20.0 (FF, after tree)
+     - 0
+     - not run
+     - 86,131 with banks and partitions (57%)
+   * - :doc:`top-closure`
+     - smc_top
+     - global route
+     - -30.5
+     - -50.4
+     - -86.1 (FF, repair stopped)
+     - 0
+     - not run
+     - 86,263 with banks and partitions (57%)
+   * - :doc:`top-closure`
+     - smc_top
+     - GDS
+     - -111.5
+     - -5,018.0
+     - -16.8 (FF)
+     - 0
+     - 0 (router)
+     - 86,263 with banks and partitions (56.8%)
 
 .. toctree::
    :hidden:
@@ -177,3 +205,4 @@ area after the stage, macros excluded.
    partition-route
    top-route
    partition-rebuild
+   top-closure

@@ -11,13 +11,12 @@ scheduler, the output mux and the APB registers.
 ![Engine after routing](runs/smc_engine_routed.png)
 
 The design is **not signed off**. The RTL is frozen (commit ba40153) and its
-coverage is in CI. Both partition types were rebuilt with short clock leaves,
-scan chains ordered by clock leaf and a denser power grid, and each now gives
-**SIGNOFF PASS** in its own sign-off run. The top is routed to GDS on the
-partitions' previous build. Its sign-off run leaves data slew, setup and hold,
-clock port skew and slew, and IR drop open, and was killed for memory before
-drc, lvs, routing and levels. Flat timing, insertion delay and skew are
-measured on that routed top. All open items stand in `signoff/pending` with
+coverage is in CI. Both partition types give **SIGNOFF PASS** in their own
+sign-off runs. The top was rebuilt on them with a balanced clock tree, a
+repair after global route and a denser power mesh, and is routed to GDS with
+no router violation. It still misses setup and hold in our own routed
+reports, on inputs that hold repair at global route over-buffered, and flat
+insertion delay and skew. All open items stand in `signoff/pending` with
 their figures.
 
 ## Targets
@@ -28,14 +27,14 @@ their figures.
 | Read latency, every bank | equal, at most 5 | 4 on every engine | bench `+test=workload` |
 | Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | partition rebuild |
 | Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | partition rebuild, sign-off |
-| Setup at SS, top routed | 0 ps | -29.4 | top route |
-| Hold at FF, top routed | 0 ps | -69.6 | top route |
-| Flat setup and hold, both levels | 0 ps | setup -75.9 across a boundary (SS), hold -69.6 in the top (FF) | top route, flat timing |
+| Setup at SS, top routed | 0 ps | -111.5 | top closure |
+| Hold at FF, top routed | 0 ps | -16.8 | top closure |
+| Flat setup and hold, both levels | 0 ps | setup -145.2 in the top and -60.6 across a boundary (SS), hold -16.8 in the top (FF) | top closure, flat timing |
 | Partition insertion delay at SS | plan 180 ps, equal for both types | engine 312.1, expander 309.0 | partition rebuild |
-| Insertion delay, flat, at SS | 595 ps | 618.1 | top route, flat timing |
-| Skew over all sinks, flat, at SS | 100 ps | 150.3 | top route, flat timing |
+| Insertion delay, flat, at SS | 595 ps | 608.1 | top closure, flat timing |
+| Skew over all sinks, flat, at SS | 100 ps | 124.8 | top closure, flat timing |
 | Clock slew at TT | 60 ps | both partitions pass sign-off, top 85.3 | partition rebuild, top route sign-off |
-| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 4.4% (routed) | partition rebuild, top route |
+| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.6% (routed) | partition rebuild, top closure |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
@@ -45,9 +44,10 @@ their figures.
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
 
 Figures come from the runs in [runs/](runs/index.rst): the partition rebuild
-record at commit 02001fb, the top route record at commit 3a988a0 on the
-partitions of the partition route record, RTL freeze at ba40153, the trial
-netlist at f277476. The engine has 38,621 cells routed against the plan's
+record at commit 02001fb, the top closure record at commit 30c885a on the
+partitions of the partition rebuild record, the top route record at commit
+3a988a0 on the previous partitions, RTL freeze at ba40153, the trial netlist at
+f277476. The engine has 38,621 cells routed against the plan's
 21,000, and the expander 34,263 against 18,000, within the locked limits.
 
 ## Layout of the repository
