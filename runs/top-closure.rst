@@ -252,10 +252,64 @@ scan input of the placed engine cut, it reports 3 of 4 chains and fails.
 Sign-off
 --------
 
-The sign-off run of this build is not part of this record yet.
+``signoff run signoff/smc_top.toml --record -j 4`` on this build, with only
+the flat, scan and floorplan checks above running beside it. The drc group checks the top's GDS in 311 windows, and after 53
+minutes it had finished 99 of them, while the routing group was still at
+work on its tiles. The session had to end first, so drc, routing, levels,
+goals, faults and record were not judged, and no record was written. Every
+other group finished:
+
+- Passed: lock, size, structure, design, equiv, bench, crossings, coverage,
+  rtl, gatesim, grid, mutants, parasitics, corners, placement, lvs, power,
+  exceptions, constrained, sdc and macros. LVS and the grid pass at the top
+  for the first time.
+- ir passed both rails, 1.17% on VDD (8.2 mV at ``u_engine1``) and 1.56% on
+  VSS (10.9 mV beside the clock's root buffers at the south edge), against
+  1.7%. The group still reported a fault, since the pending row for the old
+  drop had nothing left to match, and the row is now gone.
+- The groups below failed, each on rows that stood in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst item (tool's line, shortened)
+     - Cause
+   * - electrical
+     - ``slew/func/SS: 32 pins over; worst _34156_/A 0.6216 ns (at most
+       0.32)``
+     - A TIELO cell at the south edge drives three inputs in the west strip,
+       400 um away, and nets reach the strip round the expander
+   * - slack
+     - ``setup/func/SS: -0.10792 ns, rpt_tdata[48] to
+       u_input.rpt_data[48]$_DFF_P_/D; 65 of 13140 endpoints miss``,
+       ``output_setup/func/SS: -0.013016 ns, u_engine0/scan_out[0] to
+       scan_out[5]``, ``hold/func/FF: -0.0168 ns ...
+       u_crossbar.bank_enable[2]$_SDFF_PP0_/QN to u_bank2.u_ram/ce_in; 106
+       of 13065 endpoints miss``
+     - The global route's hold buffers on the ``rpt_*`` inputs, a functional
+       scan path across the die, and hold that the routed ECO would repair
+   * - clocks
+     - ``port_skew/func/SS/clk: 0.048661 ns (at most 0.04705),
+       u_input.in_report$_DFF_P_/CLK at 0.532, mean 0.4834; 12 of 181 port
+       registers over``, ``slew/func/TT: 105.5 ps (at most 60),
+       u_cdc.latency_last[1][4]$_DFF_P_/CLK; 4 of 4900 pins over``
+     - Port skew came from 107.0 ps on the previous build to 48.7 ps. The
+       four registers 100 um from their leaf are what the clock ECO fixes
+
+The first 99 drc windows' reports hold about 259,000 items, most of them of
+the via enclosure classes ``V7.M8.AUX.2`` (170,000), ``V6.M7.AUX.2`` and
+``V4.M5.AUX.2``. Whether those classes lie beyond a stock block's is the drc
+group's verdict, which was not reached.
 
 Next
 ----
+
+- Run the top's sign-off with time for drc (at the rate seen, close to three
+  hours for its 311 windows), and read its verdict on the via enclosure
+  classes above.
+- Give every load of a tie cell a tie of its own after placement, and keep
+  the west strip's nets from going round the expander.
 
 - Run the routed ECO at eight threads, and leave hold at the top to it: hold
   repair at global route trusted an estimate 100 ps too slow for the detoured

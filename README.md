@@ -14,10 +14,11 @@ The design is **not signed off**. The RTL is frozen (commit ba40153) and its
 coverage is in CI. Both partition types give **SIGNOFF PASS** in their own
 sign-off runs. The top was rebuilt on them with a balanced clock tree, a
 repair after global route and a denser power mesh, and is routed to GDS with
-no router violation. It still misses setup and hold in our own routed
-reports, on inputs that hold repair at global route over-buffered, and flat
-insertion delay and skew. All open items stand in `signoff/pending` with
-their figures.
+no router violation. Its sign-off run passes LVS, the grid and IR drop, and
+leaves data slew, setup, hold, clock port skew (48.7 ps against 47.05 ps) and
+clock slew open. Its drc, routing and levels groups were not reached. Flat
+insertion delay and skew are still over their caps. All open items stand in
+`signoff/pending` with their figures.
 
 ## Targets
 
@@ -33,13 +34,14 @@ their figures.
 | Partition insertion delay at SS | plan 180 ps, equal for both types | engine 312.1, expander 309.0 | partition rebuild |
 | Insertion delay, flat, at SS | 595 ps | 608.1 | top closure, flat timing |
 | Skew over all sinks, flat, at SS | 100 ps | 124.8 | top closure, flat timing |
-| Clock slew at TT | 60 ps | both partitions pass sign-off, top 85.3 | partition rebuild, top route sign-off |
+| Clock slew at TT | 60 ps | both partitions pass sign-off, top 105.5 on 4 pins | partition rebuild, top closure sign-off |
 | SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.6% (routed) | partition rebuild, top closure |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
 | Static IR drop, partitions | 0.3% | engine 0.27% and 0.27%, expander 0.22% and 0.27% (VDD and VSS) | partition rebuild, sign-off |
-| Static IR drop, top | 1.7% | 1.95% VDD, 2.04% VSS | top route, sign-off |
+| Static IR drop, top | 1.7% | 1.17% VDD, 1.56% VSS | top closure, sign-off |
+| Port skew at the top's port registers | 5% of the period (47.05 ps) | 48.7 ps at SS | top closure, sign-off |
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
 
