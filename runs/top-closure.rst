@@ -255,9 +255,10 @@ Sign-off
 ``signoff run signoff/smc_top.toml --record -j 4`` on this build, with only
 the flat, scan and floorplan checks above running beside it. The drc group checks the top's GDS in 311 windows, and after 53
 minutes it had finished 99 of them, while the routing group was still at
-work on its tiles. The session had to end first, so drc, routing, levels,
-goals, faults and record were not judged, and no record was written. Every
-other group finished:
+work on its tiles. At that rate drc would have run past the end of the
+session, so the run was stopped after 94 minutes. drc, routing, levels, goals,
+faults and record were not judged, and no record was written. Every other
+group finished:
 
 - Passed: lock, size, structure, design, equiv, bench, crossings, coverage,
   rtl, gatesim, grid, mutants, parasitics, corners, placement, lvs, power,
