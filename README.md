@@ -16,7 +16,7 @@ sign-off runs. The top was rebuilt on them with a balanced clock tree, a
 repair after global route and a denser power mesh, and is routed to GDS with
 no router violation. Its sign-off run passes LVS, the grid and IR drop, and
 leaves data slew, setup, hold, clock port skew (48.7 ps against 47.05 ps) and
-clock slew open. Its drc, routing and levels groups were not reached. Flat
+clock slew open. Its drc, routing and levels groups did not finish. Flat
 insertion delay and skew are still over their caps. All open items stand in
 `signoff/pending` with their figures.
 
