@@ -33,13 +33,19 @@ def main():
     args = parser.parse_args()
 
     digest = hashlib.sha256()
+    # Paths under the build folder are recorded from it, so a build in another folder that reads the
+    # same files finds its stamps current.
+    flow_out = os.environ.get("FLOW_OUT", "").rstrip("/")
     lines = []
     for path in args.files:
         file_digest = hashlib.sha256()
         with open(path, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 file_digest.update(block)
-        lines.append(f"file {path} {file_digest.hexdigest()}")
+        name = path
+        if flow_out and path.startswith(flow_out + "/"):
+            name = "$(FLOW_OUT)" + path[len(flow_out):]
+        lines.append(f"file {name} {file_digest.hexdigest()}")
     if args.cfg:
         for name in sorted(set(section_variables(args.cfg, args.section))):
             value = " ".join(os.environ.get(name, "").split())
