@@ -52,7 +52,8 @@
       "+test=malformed",
       "+test=short",
       "+test=mixed",
-      "+test=apb"
+      "+test=apb",
+      "+test=pacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -396,6 +396,30 @@ bench therefore checks the compute cycles against 2,048 and the mean at the port
 It fails when one expected bit is changed, when a request misses its slot and
 when requests come 4 cycles apart.
 
+The engine's sign-off runs the top's bench with the engine in place and, beside
+it, ``tb/engine_tb.sv`` on the engine's own ports, with the same bank and output
+mux models and no signal from inside the engine. The top never sends an engine
+a second job while the first one loads, and it cannot see when the engine
+requests, so this bench covers both:
+
+.. list-table:: Engine sign-off bench runs
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``+jobs=8 +strict``
+     - Eight jobs as fast as the credits allow, so the second reaches an idle
+       engine two cycles after the first. Every load then falls on an idle
+       engine or at the start of a tone, where no precoder move holds it, and
+       each request of a tone must come exactly 5 cycles after the one before.
+   * - ``+jobs=6 +stall=90 +seed=2``
+     - 90% output stalls, requests at least 5 cycles apart
+   * - ``+jobs=2 +reset_at=2600``
+     - Core reset in mid-tone, then two tones
+
+All runs compare every beat with the model's precoders and check the slot rule,
+the slot map, the job and output credits and the latency figures.
+
 Size
 ----
 

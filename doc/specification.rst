@@ -732,12 +732,19 @@ All runs together take under 40 s and each ends with ``BENCH PASS``.
    * - ``+test=apb``
      - Register defaults, read and write, refused accesses, ``CTRL`` write at
        a core reset, ``ERROR`` and ``irq``, latency clear
+   * - ``+test=pacing``
+     - A 1-tone sounding and a 16-tone one whose writes wait for its load,
+       sent to idle engines and again while every engine computes. A load
+       takes its 40 cycles in both cases, so the long sounding's reports must
+       be taken at the same cycles.
 
 Further checks:
 
 - Assertions in the RTL run in every bench run, among them that no two
   engines request one bank in a cycle.
 - Each unit has its own bench under ``tb/unit/``.
+- The engine's sign-off adds a bench on the engine's own ports
+  (:doc:`engine`, section Verification), for what the top never sends.
 - Mutants are run from the first landing whose bench passes, coverage from
   RTL freeze on. Surviving mutants get better tests.
 - The bench runs on the synthesized and the final netlists of every level.

@@ -409,7 +409,25 @@ def apb(rng):
     return case
 
 
-RUNS = [workload, backpressure, core_reset, interrupted, apb_reset, malformed, short, mixed, apb]
+def pacing(rng):
+    # A 1-tone sounding and a 16-tone one whose writes wait for its load, sent to idle engines and again, with
+    # the same reports, after a core reset and a 4-tone sounding that keeps every engine computing.
+    case = Case("pacing")
+    short_one = Sounding(rng, 0xD1, 0, 1)
+    long_one = Sounding(rng, 0xD2, 0, 16)
+    for busy in (None, Sounding(rng, 0xD3, 1, 4)):
+        if busy:
+            case.new_group(busy.tones)
+            case.segment(busy.packets(), note="after the core reset")
+        case.new_group(short_one.tones)
+        case.segment(short_one.packets(), note="1 tone")
+        case.new_group(long_one.tones)
+        segment = case.segment(long_one.packets(), leak=long_one if busy else None, note="waits for its load")
+        expect(segment[7] == 1 and segment[5] == 0, "a good sounding gives one sounding and no error")
+    return case
+
+
+RUNS = [workload, backpressure, core_reset, interrupted, apb_reset, malformed, short, mixed, apb, pacing]
 
 
 def main():

@@ -38,6 +38,14 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x256"
 model = ["rtl/models/fakeram7_256x256.sv"]
 
+# ENGINE BENCH
+# The top never sends an engine a second job while the first one loads, and its ports do not show when an
+# engine requests, so a bench on the engine's own ports runs beside the top's.
+[[extra_bench]]
+top = "engine_tb"
+files = ["tb/engine_tb.sv"]
+plusargs = ["+jobs=8 +strict", "+jobs=6 +stall=90 +seed=2", "+jobs=2 +reset_at=2600"]
+
 # UNREAD PORTS
 [[allow]]
 what = "unread_input"

@@ -23,6 +23,10 @@ module smc_tb;
   localparam int RESET_ACTS = 4;          // rpt_tready and prec_tvalid low from the third edge in reset
   localparam int RESET_LEAVES = 8;        // and through the eighth edge after release
   localparam real PCLK_NS = 4.0;
+  localparam int PAIR_SPACING = 64;       // cycles from a 1-tone sounding to the long one behind it
+  // The 1-tone sounding follows the 4-tone one after this wait, so that engine 0 loads it about 350 cycles
+  // into its computation. A load that meets the precoder moves, about 930 cycles in, is held by them.
+  localparam int BUSY_WAIT = 640;
 
   // PORTS
   logic         clk;
@@ -210,10 +214,12 @@ module smc_tb;
   int  rst_high;
   bit  armed;
   bit  reset_long;            // the last core reset lasted long enough to act
+  longint core_release;       // cycle at which rst_n last rose
   int  prst_low;
   int  pclk_edges;
 
   always @(negedge rst_n) reset_between = 1;
+  always @(posedge rst_n) core_release = cycle;
 
   // MONITORS
   always @(clk_sample) begin
@@ -1167,6 +1173,68 @@ module smc_tb;
     clear_error(32'h3F, 32'h20, "tone count");
   endtask
 
+  // LOAD BEHIND A COMPUTATION
+  // Segment first is a 1-tone sounding and first + 1 a long one, whose writes wait until the short one's tone
+  // is loaded. The short one leaves at a fixed phase of the expander's 32-cycle window, counted from the core
+  // reset, and the long one a fixed number of cycles later, so its last beat is taken at a cycle that only
+  // the load can move.
+  task automatic send_pair(int first, output longint taken);
+    longint start;
+    wait_cycles(8);
+    while ((cycle - core_release) % 32 != 0)
+      @(posedge clk);
+    start = cycle;
+    send(first, first);
+    wait_taken(rpt_stop(first));
+
+    // The short sounding took its tone count with its first header, so TONES may change while it is open.
+    apb_write(ADDR_TONES, seg(first + 1, 4));
+    if (cycle > start + PAIR_SPACING - 8)
+      fail($sformatf("TONES written %0d cycles after the 1-tone sounding, too late for the next one", cycle - start));
+    while (cycle < start + PAIR_SPACING)
+      @(posedge clk);
+    send(first + 1, first + 1);
+    wait_taken(rpt_stop(first + 1));
+    taken = cycle - start;
+  endtask
+
+  // An engine loads a tone in 40 cycles whether it is idle or computing, unless a precoder move is pending,
+  // so the long sounding is taken alike behind a tone that an idle engine 0 loads and behind one that it
+  // loads while it computes.
+  task automatic run_pacing();
+    longint idle;
+    longint busy;
+    configure(seg(0, 4));
+    expect_out(0, 1);
+    send_pair(0, idle);
+    wait_output("long sounding behind a 1-tone one, engines idle");
+    wait_quiet(500);
+
+    // four tones after a core reset, so that every engine computes
+    core_reset_before_edge();
+    wait_cycles(25);
+    #(0.3);
+    rst_n = 1;
+    wait_cycles(10);
+    apb_write(ADDR_TONES, seg(2, 4));
+    wait_cycles(8);
+    send(2, 2);
+    expect_out(2, 4);
+    wait_cycles(BUSY_WAIT);
+    apb_write(ADDR_TONES, seg(3, 4));
+    send_pair(3, busy);
+    wait_output("long sounding behind a 1-tone one, engines computing");
+    wait_quiet(500);
+
+    $display("long sounding's reports taken %0d cycles after the 1-tone one's, engines idle", idle);
+    $display("long sounding's reports taken %0d cycles after the 1-tone one's, engines computing", busy);
+    if (busy != idle)
+      fail($sformatf("long sounding's reports taken %0d cycles after the 1-tone one's while the engines compute, %0d while idle",
+                     busy, idle));
+    apb_expect(ADDR_STATUS, {16'(expected_soundings(2, 4)), 16'h0000});
+    check_error(0, 0, "pacing");
+  endtask
+
   // MAIN
   // The design's own checks stay off until both resets have reached every register, since the registers
   // start from any value and the core reset takes three clk edges to arrive.
@@ -1262,6 +1330,7 @@ module smc_tb;
       "short": run_short();
       "mixed": run_mixed();
       "apb": run_apb();
+      "pacing": run_pacing();
       default: fail({"unknown test ", test});
     endcase
 
