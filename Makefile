@@ -141,7 +141,7 @@ REPORT_INPUTS = $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.
 # CLOCK TREE AND REPAIR
 # The tree, the scan chains reordered by clock leaf, then setup at the slow corner and hold at the fast one
 # in functional mode, then shift hold.
-CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(if $(PARTITION_MASTERS),$(SCRIPTS)/cts_trunk.tcl) $(SCRIPTS)/scan.py $(SCRIPTS)/scan_order.py $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
+CTS_INPUTS = $(B)/5_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl $(if $(PARTITION_MASTERS),$(SCRIPTS)/cts_trunk.tcl $(SCRIPTS)/clock_paths.tcl) $(SCRIPTS)/scan.py $(SCRIPTS)/scan_order.py $(SCRIPTS)/cts_repair.tcl $(PARTITION_VIEWS)
 $(B)/6_cts.stamp: FORCE $(CTS_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section CTS --files $(CTS_INPUTS)
 
@@ -185,7 +185,7 @@ $(B)/7_2_droute.spef: $(B)/7_2_droute.odb $(SCRIPTS)/extract.tcl $(RCX_RULES)
 # A level without the ECO copies the routed block, so its scripts are no input there.
 ECO_INPUTS = $(B)/7_2_droute.odb $(B)/7_2_droute.spef \
   $(if $(filter 1,$(ROUTE_ECO)),$(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl) \
-  $(if $(filter 1,$(ROUTE_ECO)),$(if $(filter 1,$(ECO_CLOCK)),$(SCRIPTS)/eco_clock.tcl))
+  $(if $(filter 1,$(ROUTE_ECO)),$(if $(filter 1,$(ECO_CLOCK)),$(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_paths.tcl))
 $(B)/7_3_eco.stamp: FORCE $(ECO_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section CTS --section ECO --files $(ECO_INPUTS)
 

@@ -601,26 +601,31 @@ follows:
   delay buffers at its clock pin. The latency behind each pin is read from
   the slow timing view of the routed partition.
 - The tree builder clocks the top's own registers, with a buffer at least
-  every 100 um along its branches. Each leaf of the ungated register tree that
-  lies more than 25 ps from the median register is then corrected a stage at a
-  time, an early one with delay buffers at its input and a late one fed again
-  from an earlier buffer of its branch.
+  every 100 um along its branches. It counts a wire by its straight length,
+  but below M7 a top wire cannot cross a partition and goes round it. Each
+  clock gate, and each net's group of registers, whose path round the
+  partitions from its driver is longer than 80 um is therefore fed through
+  buffers laid along that path every 60 um. The chain starts at the latest
+  buffer up the branch from which it still meets the arrival that the tree
+  builder gave those pins.
+- Each leaf of the ungated register tree that lies more than 25 ps from the
+  median register is then corrected a stage at a time, an early one with
+  delay buffers at its input and a late one fed again from an earlier buffer
+  of its branch, through buffers laid along the path round the partitions.
 - The root of the top's tree waits behind delay buffers until its sinks meet
   the partitions' registers.
 - Each bank hangs on the nearest trunk buffer through a chain of delay buffers
   beside its clock pin, sized so that it meets the median of the top's flops.
   The register tree has no leaf near the north banks, and a single long wire
   from it clocked them up to 170 ps late.
-- The tree builder counts a wire by its straight length, but below M7 a top
-  wire cannot cross a partition. The flow has a clock ECO for the routed top
-  that feeds again each clock gate or leaf whose registers arrive more than
-  25 ps after the median, from an earlier buffer through a chain laid along
-  the channels, and gives registers more than 80 um from their leaf buffer a
-  buffer of their own. The timing ECO that follows splits tie cells per
-  load, repairs slew, setup and hold with the extracted parasitics, and routes
-  again only the nets that it touched. Both are off in the current build,
-  since the repairs judge the nets they build by placement estimates, which
-  miss the detours, and the reroute left router markers.
+- The flow also has a clock ECO for the routed top, which feeds again each
+  clock gate or leaf whose registers arrive more than 25 ps after the median,
+  and gives registers more than 80 um from their leaf buffer a buffer of
+  their own. The timing ECO that follows splits tie cells per load, repairs
+  slew, setup and hold with the extracted parasitics, and routes again only
+  the nets that it touched. Both are off in the current build, since the
+  repairs judge the nets they build by placement estimates, which miss the
+  detours, and the reroute left router markers.
 
 Timing budgets
 --------------

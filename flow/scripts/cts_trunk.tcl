@@ -3,6 +3,7 @@
 # CLOCK_TRUNK_STEP um and one at its end, and branches from there to the partitions' clock pins. The top's own tree is then
 # delayed at its root until its sinks meet the partitions' flops, whose latency behind the clock pin comes
 # from the partitions' timing views.
+source $::env(FLOW_DIR)/scripts/clock_paths.tcl
 set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set step [ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)]
 set die [$block getDieArea]
@@ -115,6 +116,108 @@ proc view_latency {master} {
   utl::error FLW 21 "no clock tree latency for $master in its slow view"
 }
 
+# Buffer that feeds a buffer
+proc driver_of {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# LONG CLOCK WIRES
+# The tree builder counts a clock wire by its straight length, but below M7 a top wire has to go round
+# a partition. The west strip's input gate hung on a leaf 145 um away, so its clock edge took 188 ps once
+# routed, and 504 ps in the global route's estimate, whose hold repair then delayed the report inputs
+# past setup. Each clock gate, and each net's group of registers, whose path round the partitions is
+# longer than CLOCK_WIRE_REACH um is fed through buffers laid along that path every CLOCK_WIRE_STEP um.
+# The chain starts at the latest buffer up the branch from which it still meets the arrival that the
+# tree builder gave those pins, counting CLOCK_TRUNK_STAGE_PS a buffer. Fed from their own leaf, the
+# west strip's input registers came 140 ps late.
+estimate_parasitics -placement
+set reach [ord::microns_to_dbu $::env(CLOCK_WIRE_REACH)]
+set wire_step [ord::microns_to_dbu $::env(CLOCK_WIRE_STEP)]
+set stage_ps $::env(CLOCK_TRUNK_STAGE_PS)
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set groups {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[lindex [detour $driver_x $driver_y $x $y] 1] <= $reach} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend groups [list $iterm]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] > 0} {
+    lappend groups $registers
+  }
+
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    set goal 0.0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set goal [expr {$goal + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise] / [llength $group]}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set tap $driver
+    set tap_net $net
+    while {1} {
+      lassign [$tap getLocation] tap_x tap_y
+      lassign [detour $tap_x $tap_y $x $y] path length
+      set count [expr {int(ceil(double($length) / $wire_step))}]
+      set output [expr {[$tap findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
+      set arrival [get_property [get_pins [$tap getName]/$output] arrival_max_rise]
+      set upstream [expr {[$tap findITerm A] ne "NULL" ? [driver_of $tap] : "NULL"}]
+      if {$arrival + $count * $stage_ps <= $goal || $upstream eq "NULL" || [string match clkbuf_trunk_* [$upstream getName]]} {
+        break
+      }
+      set tap $upstream
+      set tap_net [[$tap findITerm Y] getNet]
+    }
+    set feed $tap_net
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set feed [trunk_buffer $feed {*}[along $path [expr {$stage * $length / $count}]] feed]
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    puts [format "%s: %d clock pins of %s at %.1f ps, fed from %s along %.1f um through %d buffers" \
+      [[[lindex $group 0] getInst] getName] [llength $group] [$net getName] $goal [$tap getName] \
+      [ord::dbu_to_microns $length] $count]
+  }
+}
+
 # LEAF BALANCE
 # The tree's wire repair buffers long branches after they are balanced, so the leaves across the
 # strip came up to 100 ps after the median register, and others 50 ps before it. Each leaf of the
@@ -137,15 +240,6 @@ proc leaf_mean {leaf} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
-proc driver_of {inst} {
-  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 proc chain_buffer {name net x y} {
   global block trunk_master
   set buffer [odb::dbInst_create $block $trunk_master $name]
@@ -156,17 +250,6 @@ proc chain_buffer {name net x y} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   return $output
-}
-
-proc register_median {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
-    if {![[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
 set tolerance $::env(CLOCK_LEAF_TOLERANCE_PS)
@@ -223,15 +306,15 @@ for {set round 0} {$round < 8} {incr round} {
       puts [format "%s: %.1f ps late, %d delay buffers removed" $name $offset [expr {-$steps}]]
       set changed 1
     } elseif {![dict exists $fed $name]} {
-      # The latest buffer up the branch from which a chain, a buffer every CLOCK_TRUNK_STEP, still arrives in
-      # time, counting the wire as the bank feeds do
+      # The latest buffer up the branch from which a chain, a buffer every CLOCK_TRUNK_STEP along the path
+      # round the partitions, still arrives in time, counting the wire as the bank feeds do
       set goal [expr {[get_property [get_pins $name/A] arrival_max_rise] - $offset}]
       set tap NULL
       set inst [driver_of $leaf]
       # The trunk's own buffers lie ahead of the root delay, which the chain would then miss.
       while {$inst ne "NULL" && [$inst findITerm A] ne "NULL" && ![string match clkbuf_trunk_* [$inst getName]]} {
         lassign [$inst getLocation] tap_x tap_y
-        set distance [expr {abs($tap_x - $leaf_x) + abs($tap_y - $leaf_y)}]
+        lassign [detour $tap_x $tap_y $leaf_x $leaf_y] path distance
         set needed [expr {max(1, int(ceil(double($distance) / $segment)))}]
         set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
         if {$arrival + $::env(MACRO_CLOCK_FEED_PS_PER_UM) * [ord::dbu_to_microns $distance] + $stage_ps <= $goal} {
@@ -248,9 +331,7 @@ for {set round 0} {$round < 8} {incr round} {
       set net [[$tap findITerm Y] getNet]
       [$leaf findITerm A] disconnect
       for {set stage 0} {$stage < $needed} {incr stage} {
-        set fraction [expr {double($stage) / $needed}]
-        set net [chain_buffer clkdelay_${name}_$stage $net \
-          [expr {$tap_x + $fraction * ($leaf_x - $tap_x)}] [expr {$tap_y + $fraction * ($leaf_y - $tap_y)}]]
+        set net [chain_buffer clkdelay_${name}_$stage $net {*}[along $path [expr {$stage * $distance / $needed}]]]
       }
       [$leaf findITerm A] connect $net
       dict set chains $name $needed

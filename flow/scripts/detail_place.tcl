@@ -7,8 +7,15 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 repair_design
-foreach tie [get_lib_cells -quiet {*/TIEHIx1_ASAP7_75t_L */TIELOx1_ASAP7_75t_L}] {
-  repair_tie_fanout -separation 1 [get_full_name [get_lib_pins -of_objects $tie -filter "direction == output"]]
+
+# TIE CELLS
+# With TIE_SPLIT every load of a constant gets a tie cell of its own beside it. At the top one tie
+# cell drove three loads 400 um away.
+if {[env_list TIE_SPLIT] eq "1"} {
+  foreach {cell pin} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$pin
+  }
 }
 detailed_placement
 connect_supplies
