@@ -8,8 +8,10 @@ level), :doc:`ir-early` (static IR drop of the placed top grid),
 (both partitions routed on the frozen outlines), :doc:`top-route` (the
 top's clock trunk, route and flat checks), :doc:`partition-rebuild` (both
 partitions rebuilt for hold, clock slew and IR drop), :doc:`top-closure`
-(the top on the signed-off partitions) and :doc:`top-eco` (drc of the routed
-top and a trial of the routed ECO).
+(the top on the signed-off partitions), :doc:`top-eco` (drc of the routed
+top and a trial of the routed ECO) and :doc:`top-rebuild` (the partitions' via
+pads, new bench runs, and the top rebuilt with clock feeds round the
+partitions).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -205,6 +207,25 @@ area after the stage, macros excluded.
      - 374 (router)
      - 86,326 with banks and partitions (56.8%)
 
+   * - :doc:`top-rebuild`, clock feeds round the partitions
+     - smc_top
+     - global route
+     - -56.1
+     - -116.8
+     - +20.0 (FF, after repair)
+     - 0
+     - not run
+     - 86,224 with banks and partitions (57%)
+   * - :doc:`top-rebuild`
+     - smc_top
+     - GDS
+     - -91.0
+     - -261.8
+     - -19.4 (FF)
+     - 0
+     - 0 (router)
+     - 86,224 with banks and partitions (56.8%)
+
 .. toctree::
    :hidden:
 
@@ -217,3 +238,4 @@ area after the stage, macros excluded.
    partition-rebuild
    top-closure
    top-eco
+   top-rebuild

@@ -12,14 +12,14 @@ scheduler, the output mux and the APB registers.
 
 The design is **not signed off**. The RTL is frozen (commit ba40153) and its
 coverage is in CI. Both partition types give **SIGNOFF PASS** in their own
-sign-off runs. The top is routed to GDS on them with no router violation, and
-its first complete sign-off run gives SIGNOFF OPEN: it passes LVS, routing,
-the grid, IR drop, the levels check and the goals, and leaves drc, data slew,
-setup, hold, clock port skew (48.7 ps against 47.05 ps) and clock slew open.
-The drc markers (M4.W.3) lie on the partitions' grid vias over their register
-files' supply pins. A trial of the routed ECO left router markers and a slower
-bank read, so it is off. Flat insertion delay and skew are still over their
-caps. All open items stand in `signoff/pending` with their figures.
+sign-off runs, drc included. The top is routed to GDS on them with no router
+violation, and its sign-off run gives SIGNOFF OPEN: it passes drc, LVS,
+routing, the grid, IR drop, the levels check and the goals, and leaves data
+slew, setup (-22.7 ps on 7 endpoints), output setup on functional-mode scan
+outputs, hold at the banks' write data (-19.4 ps), clock port skew (47.4 ps
+against 47.05 ps at SS) and clock slew on 20 pins open. Flat insertion delay
+and skew are over their caps. All open items stand in `signoff/pending` with
+their figures.
 
 ## Targets
 
@@ -29,31 +29,30 @@ caps. All open items stand in `signoff/pending` with their figures.
 | Read latency, every bank | equal, at most 5 | 4 on every engine | bench `+test=workload` |
 | Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | partition rebuild |
 | Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | partition rebuild, sign-off |
-| Setup at SS, top routed | 0 ps | -107.9 (own report -111.5) | top ECO sign-off, top closure |
-| Hold at FF, top routed | 0 ps | -16.8 | top ECO sign-off |
-| Flat setup and hold, both levels | 0 ps | setup -145.2 in the top and -60.6 across a boundary (SS), hold -16.8 in the top (FF) | top closure, flat timing |
+| Setup at SS, top routed | 0 ps | -22.7 on 7 endpoints, scan outputs -102.7 in functional mode (own report -91.0) | top rebuild, sign-off |
+| Hold at FF, top routed | 0 ps | -19.4 | top rebuild, sign-off |
+| Flat setup and hold, both levels | 0 ps | setup -50.5 in the top and -110.5 across a boundary (SS), hold -19.4 in the top and -10.9 across a boundary (FF) | top rebuild, flat timing |
 | Partition insertion delay at SS | plan 180 ps, equal for both types | engine 312.1, expander 309.0 | partition rebuild |
-| Insertion delay, flat, at SS | 595 ps | 608.1 | top closure, flat timing |
-| Skew over all sinks, flat, at SS | 100 ps | 124.8 | top closure, flat timing |
-| Clock slew at TT | 60 ps | both partitions pass sign-off, top 105.5 on 4 pins | partition rebuild, top ECO sign-off |
-| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.6% (routed) | partition rebuild, top closure |
+| Insertion delay, flat, at SS | 595 ps | 623.0 | top rebuild, flat timing |
+| Skew over all sinks, flat, at SS | 100 ps | 148.6 | top rebuild, flat timing |
+| Clock slew at TT | 60 ps | both partitions pass sign-off, top 88.5 on 20 pins | partition rebuild, top rebuild sign-off |
+| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.7% (routed) | partition rebuild, top rebuild |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
 | Static IR drop, partitions | 0.3% | engine 0.27% and 0.27%, expander 0.22% and 0.27% (VDD and VSS) | partition rebuild, sign-off |
-| Static IR drop, top | 1.7% | 1.17% VDD, 1.56% VSS | top closure, top ECO sign-off |
-| Port skew at the top's port registers | 5% of the period (47.05 ps) | 48.7 ps at SS, 51.0 at FF | top ECO sign-off |
-| DRC of the top's GDS | no class beyond a stock block's | M4.W.3, 390 markers in 311 of 1,554 windows | top ECO sign-off |
+| Static IR drop, top | 1.7% | 1.17% VDD, 1.66% VSS | top rebuild sign-off |
+| Port skew at the top's port registers | 5% of the period (47.05 ps) | 47.4 ps at SS, TT and FF within | top rebuild sign-off |
+| DRC of the top's GDS | no class beyond a stock block's | no marker in a judged rule, 311 of 1,554 windows | top rebuild sign-off |
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29/17, engine 27/20, expander 30/19 | trial netlist |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29/18, engine 29/20, expander 30/19 | top rebuild |
 
 Figures come from the runs in [runs/](runs/index.rst): the partition rebuild
-record at commit 02001fb, the top closure record at commit 30c885a on the
-partitions of the partition rebuild record, the top ECO record's sign-off run
-on that same database, the top route record at commit
-3a988a0 on the previous partitions, RTL freeze at ba40153, the trial netlist at
-f277476. The engine has 38,621 cells routed against the plan's
-21,000, and the expander 34,263 against 18,000, within the locked limits.
+record at commit 02001fb (its partitions refilled with the via pad patch at
+ccdfac6 and signed off again at the same figures), the top rebuild record at
+commit 2fa17b1 and its sign-off run, RTL freeze at ba40153, the trial netlist
+at f277476. The engine has 38,621 cells routed against the plan's 21,000, and
+the expander 34,263 against 18,000, within the locked limits.
 
 ## Layout of the repository
 
