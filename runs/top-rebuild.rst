@@ -98,9 +98,10 @@ clock edge took 188 ps and the wire 62.6 ps at SS:
        2.4   42.2   55.6  457.6 ^ u_input.u_data_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
 
 The global route's estimate of the same net (58.7 fF of wire, partly on M2 and
-M3 in its guides) put the edge at 504 ps, so hold repair there lengthened every
-``rpt_*`` input by up to 12 more buffers, 18 in all. Detailed routing then met hold at
-FF with 148 ps to spare and missed setup at SS by 107.9 ps.
+M3 in its guides) put the edge at 504 ps. After the repair at global route,
+``rpt_tdata[48]`` reached its register through 18 hold buffers, where the
+repair after the tree had left 6. Detailed routing then met hold at FF with
+148 ps to spare and missed setup at SS by 107.9 ps.
 
 The tree is now fed round the partitions in two places (``cts_trunk.tcl``,
 top only):
