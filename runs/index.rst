@@ -225,6 +225,15 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,224 with banks and partitions (56.8%)
+   * - :doc:`top-rebuild`, trial of gate feeds aimed at the median (not kept)
+     - smc_top
+     - GDS
+     - -59.2
+     - -199.0
+     - -29.2 (FF)
+     - 0
+     - 0 (router)
+     - 86,261 with banks and partitions (56.8%)
 
 .. toctree::
    :hidden:

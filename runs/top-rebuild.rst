@@ -300,6 +300,40 @@ time, and they came 47 ps ahead of the mean once routed.
 ``make four-state`` passed with the three routed netlists, and the floorplan
 check passed on the routed top (53 items).
 
+Trial: gate feeds aimed at the median
+-------------------------------------
+
+After this sign-off run we tried two more changes on a copy, from the same
+placement, taken to GDS with own reports only and not kept. The gate feeds
+aimed at the median register (the gate's arrival less its registers' offset
+from the median) instead of the gate's own estimated arrival, and the top's
+leaves held at most 20 sinks within 40 um. The west strip's gate was then fed
+from ``clkbuf_1_0__f_clk`` for 326.7 ps instead of 254.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, own reports
+     - This build
+     - Trial
+   * - Setup at SS, functional
+     - -91.0 ps (TNS -261.8 ps), 12 endpoints
+     - -59.2 ps (TNS -199.0 ps), 9 endpoints, 7 of them scan outputs
+   * - Hold at FF, functional
+     - -19.4 ps (TNS -530.4 ps)
+     - -29.2 ps (TNS -5,326 ps), bank write data and address
+   * - Flat skew at SS
+     - 148.6 ps
+     - 134.0 ps
+   * - Flat insertion at SS
+     - 623.0 ps
+     - 623.2 ps
+
+Every functional data path in the top met setup except two crossbar bank
+enables (-7.5 and -2.7 ps), but the banks' clocks came 56 ps after the top's
+mean register at SS and hold at the banks' pins got much worse, so the trial
+was not kept.
+
 Open
 ----
 
@@ -309,7 +343,10 @@ Open
 - Functional-mode scan paths between engine 0 and 1 and the south edge miss
   the 40% budget that the functional constraints give the scan ports.
 - Hold at the banks' write data misses on the routed top after meeting the
-  global route's estimate, and wants a repair on the extracted parasitics.
+  global route's estimate. At FF the banks' clocks come 88 ps after the write
+  registers' (372 against 284 ps) through delay chains sized at SS against the
+  estimate. The chains want sizing from extracted arrivals, and hold a repair
+  on the extracted parasitics.
 - The engines' clock pins differ by 42 ps once routed, which sets the flat
   insertion delay and skew, and the west strip's feed now arrives early.
 - The five mutants above survive, each shown to change no output.
