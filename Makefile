@@ -110,13 +110,16 @@ $(B)/3_pdn.odb: $(B)/3_pdn.stamp
 
 # GLOBAL PLACEMENT
 # The stage ends with the checks that CI holds every landing to.
-GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/checks.tcl $(PARTITION_VIEWS)
+# A level whose scan inputs are unloaded until the chains are stitched buffers its scan ports after stitching.
+GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/checks.tcl $(PARTITION_VIEWS) \
+  $(if $(filter 1,$(SCAN_PORT_BUFFERS)),$(SCRIPTS)/scan_ports.py)
 $(B)/4_gplace.stamp: FORCE $(GPLACE_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section SCAN --files $(GPLACE_INPUTS)
 
 $(B)/4_gplace.odb: $(B)/4_gplace.stamp
 	$(OPENROAD) -log $(B)/logs/4_1_gplace.log $(SCRIPTS)/global_place.tcl
 	$(OPENROAD_PYTHON) $(SCRIPTS)/scan.py stitch $(B)/4_1_gplace.odb $(B)/4_2_stitched.odb > $(B)/logs/4_2_stitch.log 2>&1 || (cat $(B)/logs/4_2_stitch.log; false)
+	$(if $(filter 1,$(SCAN_PORT_BUFFERS)),$(OPENROAD_PYTHON) $(SCRIPTS)/scan_ports.py $(B)/4_2_stitched.odb > $(B)/logs/4_2_scan_ports.log 2>&1 || (cat $(B)/logs/4_2_scan_ports.log; false))
 	$(OPENROAD) -log $(B)/logs/4_3_checks.log $(SCRIPTS)/checks.tcl
 
 # DETAILED PLACEMENT AND REPAIR
@@ -190,8 +193,7 @@ $(B)/7_2_droute.spef: $(B)/7_2_droute.odb $(SCRIPTS)/extract.tcl $(RCX_RULES)
 # routing of the nets that it touched. A block that meets timing passes through unchanged.
 # A level without the ECO copies the routed block, so its scripts are no input there.
 ECO_INPUTS = $(B)/7_2_droute.odb $(B)/7_2_droute.spef \
-  $(if $(filter 1,$(ROUTE_ECO)),$(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl) \
-  $(if $(filter 1,$(ROUTE_ECO)),$(if $(filter 1,$(ECO_CLOCK)),$(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/clock_paths.tcl))
+  $(if $(filter 1,$(ROUTE_ECO)),$(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl)
 $(B)/7_3_eco.stamp: FORCE $(ECO_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section CTS --section ECO --files $(ECO_INPUTS)
 
@@ -202,7 +204,6 @@ endif
 ifeq ($(ROUTE_ECO),1)
 $(B)/7_3_eco.odb: private THREADS = $(ECO_THREADS)
 $(B)/7_3_eco.odb: $(B)/7_3_eco.stamp $(FF_LIBS)
-	$(if $(filter 1,$(ECO_CLOCK)),$(OPENROAD) -log $(B)/logs/7_3_0_eco_clock.log $(SCRIPTS)/eco_clock.tcl)
 	ECO_MODE=func $(OPENROAD) -log $(B)/logs/7_3_1_eco_func.log $(SCRIPTS)/eco.tcl
 	ECO_MODE=shift $(OPENROAD) -log $(B)/logs/7_3_2_eco_shift.log $(SCRIPTS)/eco.tcl
 	$(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl

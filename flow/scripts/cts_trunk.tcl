@@ -441,12 +441,15 @@ set root_delays [expr {max(0, round($shortfall / $::env(CLOCK_TRUNK_STAGE_PS)))}
 puts [format "partition registers at %.1f ps, top sinks at %.1f ps: %d delay buffers at the top's root" \
   $partition_mean $top_mean $root_delays]
 
-# The top's tree is every load of the root buffer's net except the trunk.
+# The top's tree is every load of the root buffer's net except the trunk. The delay buffers stand in a
+# row along the south edge, CLOCK_ROOT_DELAY_STEP apart, because stacked beside the trunk's first
+# buffer they drew VSS 1.73% down at the clock pin.
 if {$root_delays > 0} {
   set net $root_net
+  set delay_step [ord::microns_to_dbu $::env(CLOCK_ROOT_DELAY_STEP)]
   for {set index 0} {$index < $root_delays} {incr index} {
     set buffer [odb::dbInst_create $block $trunk_master clkdelay_root_$index]
-    $buffer setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 5]}]
+    $buffer setLocation [expr {$port_x - ($index + 1) * $delay_step}] [expr {$port_y + [ord::microns_to_dbu 5]}]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block clknet_root_$index]
     $output setSigType CLOCK

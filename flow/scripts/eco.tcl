@@ -8,9 +8,6 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 # the routing session that follows routes only those nets.
 set mode $::env(ECO_MODE)
 set input [dict get {func 7_2_droute.odb shift 7_3_1_func.odb} $mode]
-if {$mode eq "func" && [env_list ECO_CLOCK] eq "1"} {
-  set input 7_3_0_clock.odb
-}
 set output [dict get {func 7_3_1_func.odb shift 7_3_2_shift.odb} $mode]
 load_corners $input {ss ff}
 setup_clocked_timing $::env(SDC_[string toupper $mode])
@@ -78,13 +75,68 @@ if {$mode eq "func" && [env_list ECO_REPAIR_DESIGN] eq "1"} {
   repair_design
 }
 
-if {$mode eq "func" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {
+# SURPLUS HOLD BUFFERS
+# The tree stage repairs hold on estimated clock arrivals, and a path that has hold to spare once
+# routed can still carry its buffers into a setup miss. A hold buffer on a path with less than
+# ECO_SURPLUS_SETUP_PS of setup slack goes when the hold slack through it, less its own delay at the
+# fast corner, keeps ECO_HOLD_SURPLUS_PS. The setup margin covers sign-off's port reference, which
+# lay 13.4 ps later than the flow's on the previous top. At most ECO_SURPLUS_LIMIT buffers go.
+proc surplus_hold_buffer {path_end} {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {![string match hold* $name]} {
+      continue
+    }
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      continue
+    }
+    set delay [expr {[get_property $pin arrival_min_rise] - [get_property [lindex $inputs 0] arrival_min_rise]}]
+    set spare [expr {[get_property $pin slack_min] - $delay}]
+    if {$spare >= $::env(ECO_HOLD_SURPLUS_PS)} {
+      return [list $name $delay $spare]
+    }
+  }
+  return {}
+}
+
+if {$mode eq "func" && [env_list ECO_HOLD_SURPLUS_PS] ne "" && $setup_before < $::env(ECO_SURPLUS_SETUP_PS)} {
+  set removed 0
+  while {1} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SURPLUS_SETUP_PS) -group_path_count 200 -sort_by_slack] {
+      set found [surplus_hold_buffer $path_end]
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found eq "" || $removed >= $::env(ECO_SURPLUS_LIMIT)} {
+      break
+    }
+    lassign $found name delay spare
+    puts [format "ECO: %s removed from a setup path, %.1f ps at FF, hold slack through it %.1f ps" $name $delay [expr {$spare + $delay}]]
+    remove_buffers $name
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+      error "ECO: remove_buffers left $name in place"
+    }
+    incr removed
+  }
+  puts "ECO: $removed surplus hold buffers removed"
+}
+
+if {$mode eq "func" && [env_list ECO_SETUP_REPAIR] ne "0" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
 }
 # A level whose tree repair left a wide hold margin repairs here only a real miss.
 set hold_trigger [expr {[info exists ::env(ECO_HOLD_TRIGGER_PS)] ? $::env(ECO_HOLD_TRIGGER_PS) : $::env(HOLD_SLACK_MARGIN_PS)}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : $::env(HOLD_SLACK_MARGIN_PS)}]
 if {$hold_before < $hold_trigger} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS) -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 }
 
 # LEGALIZATION AND RIP-UP
