@@ -1,4 +1,3 @@
-import fnmatch
 import os
 import sys
 
@@ -49,7 +48,7 @@ if master is None:
 added = 0
 for bterm in block.getBTerms():
     name = bterm.getName()
-    if not any(fnmatch.fnmatchcase(name, pattern) for pattern in ("scan_in[*]", "scan_out[*]")):
+    if not name.startswith(("scan_in[", "scan_out[")):
         continue
     net = bterm.getNet()
     if net is None:
