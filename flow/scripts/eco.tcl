@@ -81,45 +81,37 @@ if {$mode eq "func" && [env_list ECO_REPAIR_DESIGN] eq "1"} {
 # ECO_SURPLUS_SETUP_PS of setup slack goes when the hold slack through it, less its own delay at the
 # fast corner, keeps ECO_HOLD_SURPLUS_PS. The setup margin covers sign-off's port reference, which
 # lay 13.4 ps later than the flow's on the previous top. At most ECO_SURPLUS_LIMIT buffers go.
-proc surplus_hold_buffer {path_end} {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set inst [get_cells -of_objects $pin]
-    set name [get_full_name $inst]
-    if {![string match hold* $name]} {
-      continue
-    }
+# The one with the worst setup slack goes first, and timing is updated before the next.
+proc surplus_hold_buffer {} {
+  set worst {}
+  foreach inst [get_cells hold*] {
     set inputs [get_pins -of_objects $inst -filter "direction == input"]
-    if {[llength $inputs] != 1} {
+    set outputs [get_pins -of_objects $inst -filter "direction == output"]
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
       continue
     }
-    set delay [expr {[get_property $pin arrival_min_rise] - [get_property [lindex $inputs 0] arrival_min_rise]}]
-    set spare [expr {[get_property $pin slack_min] - $delay}]
-    if {$spare >= $::env(ECO_HOLD_SURPLUS_PS)} {
-      return [list $name $delay $spare]
+    set setup [get_property $outputs slack_max]
+    if {![string is double -strict $setup] || $setup >= $::env(ECO_SURPLUS_SETUP_PS)} {
+      continue
+    }
+    set delay [expr {[get_property $outputs arrival_min_rise] - [get_property $inputs arrival_min_rise]}]
+    set spare [expr {[get_property $outputs slack_min] - $delay}]
+    if {$spare >= $::env(ECO_HOLD_SURPLUS_PS) && ($worst eq "" || $setup < [lindex $worst 1])} {
+      set worst [list [get_full_name $inst] $setup $delay $spare]
     }
   }
-  return {}
+  return $worst
 }
 
 if {$mode eq "func" && [env_list ECO_HOLD_SURPLUS_PS] ne "" && $setup_before < $::env(ECO_SURPLUS_SETUP_PS)} {
   set removed 0
-  while {1} {
-    set found {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $::env(ECO_SURPLUS_SETUP_PS) -group_path_count 200 -sort_by_slack] {
-      set found [surplus_hold_buffer $path_end]
-      if {$found ne ""} {
-        break
-      }
-    }
-    if {$found eq "" || $removed >= $::env(ECO_SURPLUS_LIMIT)} {
+  while {$removed < $::env(ECO_SURPLUS_LIMIT)} {
+    set found [surplus_hold_buffer]
+    if {$found eq ""} {
       break
     }
-    lassign $found name delay spare
-    puts [format "ECO: %s removed from a setup path, %.1f ps at FF, hold slack through it %.1f ps" $name $delay [expr {$spare + $delay}]]
+    lassign $found name setup delay spare
+    puts [format "ECO: %s removed, setup slack %.1f ps, %.1f ps at FF, hold slack through it %.1f ps" $name $setup $delay [expr {$spare + $delay}]]
     remove_buffers $name
     if {[[ord::get_db_block] findInst $name] ne "NULL"} {
       error "ECO: remove_buffers left $name in place"
