@@ -678,11 +678,9 @@ Structure
   earlier buffer of its branch, through buffers laid along the path round the
   partitions.
 - The root of the register tree waits behind delay buffers until its median
-  sink meets the partitions' registers.
-- The flow also has a clock ECO for the routed top, which feeds again each
-  clock gate or leaf whose registers arrive more than 25 ps after the median.
-  It is off in the current build, since it judges the nets it builds by
-  placement estimates.
+  sink meets the partitions' registers. They stand in a row 8 um apart along
+  the south edge, west of the clock pin, because in one column beside the
+  trunk's first buffer they drew VSS down by 1.73% there.
 
 Timing budgets
 --------------
