@@ -23,7 +23,13 @@ def add_buffer(block, master, bterm, name):
     box = bterm.getBBox()
     inst.setLocation((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
     inst.setPlacementStatus("PLACED")
+    for iterm in inst.getITerms():
+        supply = iterm.getMTerm().getSigType()
+        if supply in supplies:
+            iterm.connect(supplies[supply])
     for iterm in list(net.getITerms()):
+        if iterm.getInst() == inst:
+            continue
         iterm.disconnect()
         iterm.connect(inner)
     if bterm.getIoType() == "INPUT":
@@ -41,6 +47,7 @@ db = odb.dbDatabase.create()
 odb.read_db(db, path)
 block = db.getChip().getBlock()
 master_name, input_pin, output_pin = setting("PORT_BUFFER").split()
+supplies = {net.getSigType(): net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
 master = db.findMaster(master_name)
 if master is None:
     sys.exit(f"no master {master_name}")
