@@ -17,11 +17,29 @@ setup_layers
 estimate_parasitics -placement
 
 utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [utl::teeStringEnd]
 foreach line [split $setup_log "\n"] {
   if {[regexp -nocase {warning|error|unconstrained|no clock|loop} $line]} {
     fail "check_setup: $line"
+  }
+}
+
+# An endpoint without a clocked check passes only where a set_max_delay bounds it, as at the top's
+# scan inputs in functional mode, whose first scan flops and partition pins see scan_en held at 0.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set setup_log [utl::teeStringEnd]
+foreach line [split $setup_log "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[regexp -nocase {warning|error} $line] && ![regexp {unconstrained endpoints} $line]} {
+      fail "check_setup: $line"
+    }
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [llength [find_timing_paths -to $pin -path_delay max]] == 0} {
+    fail "check_setup: unconstrained endpoint $name"
   }
 }
 
