@@ -13,7 +13,8 @@ top and a trial of the routed ECO), :doc:`top-rebuild` (the partitions' via
 pads, new bench runs, and the top rebuilt with clock feeds round the
 partitions) and :doc:`clock-structure` (the clock budget, the banks on the
 register tree, test-only scan ports in functional mode, and the top rebuilt
-from the tree).
+from the tree) and :doc:`clean-rebuild` (both partitions rebuilt from an empty
+build folder and signed off, and the top stopped at its placement checks).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -272,6 +273,33 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,171 with banks and partitions (56.7%)
+   * - :doc:`clean-rebuild`
+     - smc_engine
+     - GDS
+     - +38.9
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 (router)
+     - 6,167.5
+   * - :doc:`clean-rebuild`
+     - smc_expander
+     - GDS
+     - +48.8
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 5,857.7
+   * - :doc:`clean-rebuild`
+     - smc_top
+     - global placement, stopped at the checks
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 .. toctree::
    :hidden:
@@ -287,3 +315,4 @@ area after the stage, macros excluded.
    top-eco
    top-rebuild
    clock-structure
+   clean-rebuild
