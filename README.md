@@ -23,7 +23,12 @@ pin, data slew on one net into the west strip, a port buffer missing on
 `scan_in[1]`, and IR drop on VSS (1.73% against 1.7%) at the clock buffers
 beside the clock pin. Flat insertion delay (579.8 ps) and skew (99.9 ps) are now
 within their limits. Every open item stands in `signoff/pending` with its
-figure and cause.
+figure and cause. The flow now has fixes for three of them (scan port buffers
+after stitching, the root's delay buffers spread along the south edge, and a
+routed timing ECO that removes surplus hold buffers and repairs slew and
+hold), but they have not been run on the top yet. Both partitions were rebuilt
+from an empty build folder at the same figures and signed off again (run
+record "Clean rebuild").
 
 ## Targets
 
