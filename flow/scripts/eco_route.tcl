@@ -27,6 +27,18 @@ if {[llength $unrouted] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $stage_dir/reports/7_congestion_eco.rpt
+  # With ECO_ROUTE_ALL, every signal net loses its wires and keeps its guides. Routing only the new
+  # nets around the old wires left 391 spacing markers on M1 and M2 that no later pass removed.
+  if {[env_list ECO_ROUTE_ALL] eq "1"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "ECO: wires of $cleared signal nets cleared, guides kept"
+  }
   # A pin that the router finds without access (DRT-1231) loses its net's wires, and routing starts
   # again. It was seen on nets that the ECO had not touched.
   for {set attempt 1} {1} {incr attempt} {
