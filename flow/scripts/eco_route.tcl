@@ -18,18 +18,10 @@ foreach net [$block getNets] {
 puts "ECO: [llength $unrouted] signal nets without wires"
 if {[llength $unrouted] > 0} {
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-  # The incremental router takes a net as changed when one of its pins is connected again.
-  global_route -start_incremental
-  foreach net $unrouted {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -congestion_report_file $stage_dir/reports/7_congestion_eco.rpt
-  # With ECO_ROUTE_ALL, every signal net loses its wires and keeps its guides. Routing only the new
-  # nets around the old wires left 391 spacing markers on M1 and M2 that no later pass removed.
   if {[env_list ECO_ROUTE_ALL] eq "1"} {
+    # Every signal net loses its wires and is routed again from a new global route. Routing only the
+    # new nets around the old wires left 391 spacing markers on M1 and M2 that no later pass removed,
+    # and the incremental global route gives no guides to nets that an earlier session created.
     set cleared 0
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -37,7 +29,21 @@ if {[llength $unrouted] > 0} {
         incr cleared
       }
     }
-    puts "ECO: wires of $cleared signal nets cleared, guides kept"
+    puts "ECO: wires of $cleared signal nets cleared"
+    global_route \
+      -congestion_report_file $stage_dir/reports/7_congestion_eco.rpt \
+      -congestion_iterations 100 \
+      -verbose
+  } else {
+    # The incremental router takes a net as changed when one of its pins is connected again.
+    global_route -start_incremental
+    foreach net $unrouted {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    global_route -end_incremental -congestion_report_file $stage_dir/reports/7_congestion_eco.rpt
   }
   # A pin that the router finds without access (DRT-1231) loses its net's wires, and routing starts
   # again. It was seen on nets that the ECO had not touched.
@@ -64,5 +70,16 @@ if {[llength $unrouted] > 0} {
     }
     puts "ECO: [$net getName] routed again, since $pin had no access point"
   }
+}
+# OPEN NETS
+# The router reports no marker for a net that it never routed.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "ECO: [llength $open_nets] signal nets left without wires: [lrange $open_nets 0 9]"
 }
 save_stage 7_3_eco.odb
