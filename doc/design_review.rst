@@ -236,7 +236,9 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - None yet. Aiming the root delay at the partitions' median sink would
        take about 15 ps off the latest top sink.
      - ``make flat`` (insertion at every sink, SS)
-     - open as a risk; latest sink 579.8 ps at SS, an engine register file
+     - missed on the top placed by the current flow: latest sink 629.1 ps at
+       SS, a top synchronizer behind four feed buffers, with every register
+       file at 580.4 to 587.6 ps (579.8 ps on the older placement)
    * - CR-2
      - A partition gets a delay buffer at its pin only when it is a whole
        stage (20 to 25 ps) early, so up to 19 ps stays. With the expander's
@@ -245,7 +247,8 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - None yet. Finer delay cells at the partition pins, or a smaller
        spread inside the expander, which needs the partition rebuilt.
      - ``make flat`` (skew over every sink, SS and FF)
-     - open as a risk; skew 99.9 ps at SS and 84.3 ps at FF
+     - missed on the top placed by the current flow: skew 137.8 ps at SS and
+       104.8 ps at FF (99.9 and 84.3 ps on the older placement)
    * - CR-3
      - Nothing measures or trims the partition legs after routing. A leg
        that routes 42 ps late, as before, takes the skew to 106 ps and the
@@ -254,8 +257,8 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - The flat clock report gives each partition's arrivals. A trim of the
        pin delay buffers on the routed top is not built.
      - ``make flat`` (clock groups per partition)
-     - engines 0 and 1 within 2.4 ps, engines 2 and 3 within 0.1 ps, the
-       north pair 18 ps after the south pair
+     - engine pins within 4.5 ps of each other on the top placed by the
+       current flow after its full reroute, and 11 to 24 ps apart before it
    * - CR-4
      - Only ungated leaves and bank buffers are balanced about the median.
        A gated group whose detour routes 42 ps longer arrives at 599 ps.
@@ -263,7 +266,8 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - Clock gate feeds aim at the median register. Gated leaves are not
        balanced again after routing.
      - ``make flat`` (every sink)
-     - top sinks at 479.9 to 558.7 ps at SS
+     - top sinks at 495.9 to 630.7 ps at SS on the top placed by the current
+       flow (479.9 to 558.7 ps on the older placement)
    * - CR-5
      - The plan does not say whether the limits apply with the 5% late
        derate. With it the latest top leaf moves from 582 to 611 ps.
@@ -272,7 +276,7 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
        SS with the 5% late derate on every clock cell and wire, which is the
        stricter reading.
      - ``make flat``
-     - 579.8 ps and 99.9 ps with the derate
+     - 629.1 ps and 137.8 ps with the derate
    * - CR-6
      - Port budgets count both sides from a mean arrival, so up to 89 ps of
        skew and 51 ps of OCV between a late top leaf and an early expander

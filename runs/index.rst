@@ -14,7 +14,9 @@ pads, new bench runs, and the top rebuilt with clock feeds round the
 partitions) and :doc:`clock-structure` (the clock budget, the banks on the
 register tree, test-only scan ports in functional mode, and the top rebuilt
 from the tree) and :doc:`clean-rebuild` (both partitions rebuilt from an empty
-build folder and signed off, and the top stopped at its placement checks).
+build folder and signed off, and the top stopped at its placement checks) and
+:doc:`empty-folder` (every level built from an empty build folder, the top
+with its routed timing ECO).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -301,6 +303,34 @@ area after the stage, macros excluded.
      - not measured
      - not measured
 
+   * - :doc:`empty-folder`
+     - smc_engine
+     - GDS
+     - +38.9
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 (router)
+     - 6,167.5
+   * - :doc:`empty-folder`
+     - smc_expander
+     - GDS
+     - +48.8
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0 (router)
+     - 5,857.7
+   * - :doc:`empty-folder`
+     - smc_top
+     - GDS, after the routed ECO
+     - -18.2 (own report)
+     - -18.2 (own report)
+     - -8.4 (FF)
+     - 0
+     - 0 (router)
+     - 86,234 with banks and partitions (56.8%)
+
 .. toctree::
    :hidden:
 
@@ -316,3 +346,4 @@ area after the stage, macros excluded.
    top-rebuild
    clock-structure
    clean-rebuild
+   empty-folder

@@ -12,23 +12,24 @@ scheduler, the output mux and the APB registers.
 
 The design is **not signed off**. The RTL is frozen (commit ba40153) and its
 coverage is in CI. Both partition types give **SIGNOFF PASS** in their own
-sign-off runs, drc included. The top is routed to GDS on them with no router
-violation. Its sign-off run (run record "Clock structure", configuration of commit
-3b2c555) gave SIGNOFF FAIL, on two groups since mended in the configuration
-(crossings and stale pending rows). It passes drc, LVS, the clocks group
-(port skew and clock slew now within their limits), crossings, timing
-constraints, VDD's IR drop and the function groups, and leaves five items open: setup
--9.1 ps on the report input `rpt_tvalid`, hold -0.6 ps on one bank write-data
-pin, data slew on one net into the west strip, a port buffer missing on
-`scan_in[1]`, and IR drop on VSS (1.73% against 1.7%) at the clock buffers
-beside the clock pin. Flat insertion delay (579.8 ps) and skew (99.9 ps) are now
-within their limits. Every open item stands in `signoff/pending` with its
-figure and cause. The flow now has fixes for three of them (scan port buffers
-after stitching, the root's delay buffers spread along the south edge, and a
-routed timing ECO that removes surplus hold buffers and repairs slew and
-hold), but they have not been run on the top yet. Both partitions were rebuilt
-from an empty build folder at the same figures and signed off again (run
-record "Clean rebuild").
+sign-off runs, drc included, rebuilt from an empty build folder (run record
+"Empty build folder"). The top was built from that empty folder too, with
+the scan port buffers, the spread root delay buffers and the routed timing
+ECO, and routed with no router violation. It is the first top that the
+committed flow has placed itself since the functional SDC bounded the scan
+ports, and it misses more than the top of run record "Clock structure",
+whose placement came from an older run:
+
+- flat insertion delay 629.1 ps and skew 137.8 ps at SS (limits 595 and 100),
+  from one top synchronizer register behind four clock feed buffers, while
+  every register file arrives at 580 to 588 ps
+- setup -18.2 ps on one bank read into the crossbar, hold -8.4 ps on one bank
+  write-data pin, and 31 pins over the 320 ps slew limit, all from the full
+  reroute that the ECO needs (see the record)
+
+The report input now meets setup with 30.1 ps to spare, and every top scan
+input has its port buffer. Every open item stands in `signoff/pending` with
+its figure and cause.
 
 ## Targets
 
