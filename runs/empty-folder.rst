@@ -139,14 +139,62 @@ again) are the ones that showed.
 Sign-off
 --------
 
-The top's sign-off run on this build (``signoff run signoff/smc_top.toml -j 9``)
-had not ended when this section was written. Until it is recorded here, the
-top's figures above are the flow's own reports and ``make flat``.
+``signoff run signoff/smc_top.toml -j 9`` took 66 minutes:
+
+.. code-block:: text
+
+    FAIL  electrical   7 of 14 items passed
+            fail pending/port_buffers/*: nothing fails under the pending row ...: remove the row
+            fail slew/func/SS: 30 pins over; worst place12808/A 0.5387 ns (at most 0.32)
+    OPEN  slack        39 of 42 items passed
+            fail setup/func/SS: -0.018222 ns, u_bank0.u_ram/rd_out[36] to u_crossbar.g_return[2].response[36]$_DFF_P_/D
+            fail hold/func/FF: -0.008428 ns, u_write.write_data[54]$_DFF_P_/QN to u_bank0.u_ram/wd_in[54]
+            fail hold/shift/FF: -0.010225 ns, scan_in[13] to u_engine2/scan_in[0]; 2 of 13061 endpoints miss
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/VSS: nothing fails under the pending row smc_top:ir:drop/VSS: remove the row
+    SIGNOFF FAIL smc_top (not signed off): 27 passed; failed: ir, electrical; open: slack
+
+Drc, LVS, routing, the clocks group (port skew and clock slew), crossings,
+constraints, the grid, power and the function groups pass. Two of the five
+items that were open before are closed: the port buffer on ``scan_in[1]`` and
+the VSS drop (1.57% against 1.7%, VDD 1.17%), now that the root's delay
+buffers stand apart. Both failures are those two stale pending rows, which
+are now removed, so with the current rows the run would be open on slack and
+slew alone. The setup miss on ``rpt_tvalid`` is gone, and a new one on a bank
+read took its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Clock structure
+     - Empty build folder
+   * - Setup, func SS
+     - -9.1 ps, ``rpt_tvalid``
+     - -18.2 ps, a bank 0 read
+   * - Hold, FF
+     - -0.6 ps, bank 5 write data
+     - -8.4 ps (func, bank 0 write data), -10.2 ps (shift, ``scan_in[13]``)
+   * - Slew, SS
+     - 0.4446 ns
+     - 0.5387 ns
+   * - Port buffers
+     - ``scan_in[1]`` without one
+     - pass
+   * - IR drop, VSS
+     - 1.728%
+     - 1.57%
+
+``make netlist-bench`` passed on this build's routed netlists (tone interval
+495.19 cycles at R = 1, 3 cycles from request pin to data pin at all eight
+banks from every engine), as did ``make scan-flush LEVEL=smc_top`` and
+``make four-state`` on the three routed netlists.
 
 Not run or unchecked
 --------------------
 
 - ``make handoff`` and the release run: not run on this build.
+- A sign-off run with the updated pending rows: not run.
 - The Vt swap that would mend the shift hold of the second way (the launch
   register and two wire buffers to RVT) was tried only in a timing session:
   it left +0.2 ps, too little to keep, and the build it applied to was not

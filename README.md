@@ -24,11 +24,14 @@ whose placement came from an older run:
   from one top synchronizer register behind four clock feed buffers, while
   every register file arrives at 580 to 588 ps
 - setup -18.2 ps on one bank read into the crossbar, hold -8.4 ps on one bank
-  write-data pin, and 31 pins over the 320 ps slew limit, all from the full
-  reroute that the ECO needs (see the record)
+  write-data pin (-10.2 ps in shift, on a partition scan input), and 30 pins
+  over the 320 ps slew limit, all from the full reroute that the ECO needs
+  (see the record)
 
-The report input now meets setup with 30.1 ps to spare, and every top scan
-input has its port buffer. Every open item stands in `signoff/pending` with
+The report input now meets setup with 30.1 ps to spare, every top scan input
+has its port buffer, and the VSS drop is 1.57%. The top's sign-off run gave
+SIGNOFF FAIL, on setup, hold and slew and on the two pending rows that these
+fixes made stale (now removed). Every open item stands in `signoff/pending` with
 its figure and cause.
 
 ## Targets
@@ -37,34 +40,34 @@ its figure and cause.
 |---|---|---|---|
 | Tone interval x rotation CORDICs | at most 512 | 495.19 x 1, on RTL and on every level's routed netlist | bench `+test=workload`, netlist bench |
 | Read latency, every bank | equal, at most 5 | 4 on every engine's register; 3 cycles pin to pin at all eight banks on the routed netlists | bench `+test=workload`, netlist bench |
-| Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | partition rebuild |
-| Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | partition rebuild, sign-off |
-| Setup at SS, top routed | 0 ps | -9.1 on 2 endpoints, `rpt_tvalid` (own report +4.3) | clock structure, sign-off |
-| Hold at FF, top routed | 0 ps | -0.6 on 1 endpoint | clock structure, sign-off |
-| Flat setup and hold, both levels | 0 ps | setup -9.1 in the top, +22.7 across a boundary (SS); hold -0.6 in the top, -3.3 across a boundary (FF) | clock structure, `make flat` |
+| Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | empty build folder |
+| Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | empty build folder, sign-off |
+| Setup at SS, top routed | 0 ps | -18.2 on 1 endpoint, a bank 0 read; `rpt_tvalid` +30.1 | empty build folder, sign-off |
+| Hold at FF, top routed | 0 ps | -8.4 on 1 endpoint (func), -10.2 on 2 (shift) | empty build folder, sign-off |
+| Flat setup and hold, both levels | 0 ps | setup -18.2 in the top, +15.6 across a boundary (SS); hold -8.4 in the top, -0.6 across a boundary (FF, func), -11.1 across a boundary (FF, shift) | empty build folder, `make flat` |
 | Partition insertion delay at SS | equal for both types | engine 312.1, expander 309.0 | partition rebuild |
-| Insertion delay, flat, at SS | 595 ps | 579.8 (TT 457.7, FF 388.7) | clock structure, `make flat` |
-| Skew over all sinks, flat, at SS | 100 ps | 99.9 (TT 91.7, FF 84.3) | clock structure, `make flat` |
-| Clock slew at TT | 60 ps | every level passes sign-off | partition rebuild, clock structure sign-off |
-| Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | clock structure sign-off |
-| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.7% (routed) | partition rebuild, clock structure |
+| Insertion delay, flat, at SS | 595 ps | 629.1 at one top synchronizer, register files 580.4 to 587.6 (TT 490.2, FF 414.9) | empty build folder, `make flat` |
+| Skew over all sinks, flat, at SS | 100 ps | 137.8 (TT 116.0, FF 104.8) | empty build folder, `make flat` |
+| Clock slew at TT | 60 ps | every level passes sign-off | empty build folder, sign-off |
+| Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | empty build folder, sign-off |
+| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.7% (routed) | empty build folder |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
 | Static IR drop, partitions | 0.3% | engine 0.27% and 0.26%, expander 0.24% and 0.27% (VDD and VSS) | partition rebuild, sign-off |
-| Static IR drop, top | 1.7% | 1.17% VDD, 1.73% VSS (at the clock buffers beside the clock pin) | clock structure sign-off |
-| DRC of the top's GDS | no class beyond a stock block's | passes | clock structure sign-off |
+| Static IR drop, top | 1.7% | 1.17% VDD, 1.57% VSS | empty build folder, sign-off |
+| DRC of the top's GDS | no class beyond a stock block's | passes | empty build folder, sign-off |
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/18, engine 29/20, expander 30/19 | top rebuild, CI |
 
-Figures come from the runs in [runs/](runs/index.rst): the partition rebuild
-record at commit 02001fb (its partitions refilled with the via pad patch at
-ccdfac6 and signed off again at the same figures), the clock structure record
-(top rebuilt from its clock tree and signed off at commit 3b2c555, with the
-scan crossing entry of 2b9537d run on its own), RTL freeze at ba40153 and the trial netlist at
-f277476. The netlist bench ran on the routed netlists of the clock structure
-record. Sizes synthesized at RTL freeze are the planned sizes from then on
-(see the specification, section "Sizes").
+Figures come from the runs in [runs/](runs/index.rst): the empty build folder
+record (every level built from an empty build folder at commit da7314f, the
+top's routed ECO as committed in c6454d4 and its open-net fix after it, and
+the top signed off on that build), the partition rebuild record at commit
+02001fb, RTL freeze at ba40153 and the trial netlist at f277476. The netlist
+bench ran on the routed netlists of the empty build folder record. Sizes
+synthesized at RTL freeze are the planned sizes from then on (see the
+specification, section "Sizes").
 
 ## Release 1.0
 
