@@ -159,6 +159,7 @@ set reach [ord::microns_to_dbu $::env(CLOCK_WIRE_REACH)]
 set wire_step [ord::microns_to_dbu $::env(CLOCK_WIRE_STEP)]
 set stage_ps $::env(CLOCK_TRUNK_STAGE_PS)
 set median [register_median]
+set feed_leaves {}
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -236,6 +237,9 @@ foreach net $clock_nets {
       $iterm disconnect
       $iterm connect $feed
     }
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      lappend feed_leaves clkbuf_feed_[expr {$trunk_count - 1}]
+    }
     puts [format "%s: %d clock pins of %s at %.1f ps, fed from %s along %.1f um through %d buffers" \
       [[[lindex $group 0] getInst] getName] [llength $group] [$net getName] $goal [$tap getName] \
       [ord::dbu_to_microns $length] $count]
@@ -248,7 +252,10 @@ foreach net $clock_nets {
 # ungated tree further than CLOCK_LEAF_TOLERANCE_PS from the median is corrected one stage a round:
 # an early one gets delay buffers at its input, and a late one is fed again from an earlier buffer of
 # its branch through a chain laid along the way. Feeding a far leaf loads the buffer that feeds it,
-# so every leaf is measured again after each round.
+# so every leaf is measured again after each round, and a round that feeds a leaf again changes
+# nothing else. Delay buffers at a leaf's input leave the load upstream as it was.
+# The leaves behind clock gates and the ends of the long register feeds are balanced too. Left out,
+# the gated crossbar leaves came 37 ps early and a feed to the west strip 98 ps late.
 proc leaf_mean {leaf} {
   set total 0.0
   set count 0
@@ -279,22 +286,66 @@ proc chain_buffer {name net x y} {
 set tolerance $::env(CLOCK_LEAF_TOLERANCE_PS)
 set stage_ps $::env(CLOCK_TRUNK_STAGE_PS)
 set segment [ord::microns_to_dbu $::env(CLOCK_TRUNK_STEP)]
-# The banks' own clock buffers count as leaves.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match $::env(MACRO_CLOCK_LEAVES) [$inst getName]] || [string match clkbuf_macro_* [$inst getName]]} {
-    lappend leaves [$inst getName]
+# The banks' own clock buffers count as leaves. Leaves of the APB clock are left out.
+set core_sinks [dict create]
+foreach pin [all_registers -clock_pins -rise_clock [get_clocks $::env(CTS_CLOCK_PORT)]] {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  if {$iterm ne "NULL"} {
+    dict set core_sinks [$iterm getId] 1
   }
 }
+set leaves $feed_leaves
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    lappend leaves [$inst getName]
+    continue
+  }
+  if {![string match $::env(CLOCK_BALANCE_LEAVES) [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[dict exists $core_sinks [$iterm getId]]} {
+      lappend leaves [$inst getName]
+      break
+    }
+  }
+}
+
+# Buffers of a feed chain that a new feed left without loads
+proc drop_unloaded {inst} {
+  global block
+  while {$inst ne "NULL" && [string match clk*_* [$inst getName]] && [$inst findITerm A] ne "NULL"} {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      return
+    }
+    set upstream [driver_of $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set inst $upstream
+  }
+}
+
 set chains [dict create]
 set fed [dict create]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   estimate_parasitics -placement
   set median [register_median]
   set changed 0
+  set offsets [dict create]
+  set feeding 0
+  foreach name $leaves {
+    set offset [expr {[leaf_mean [$block findInst $name]] - $median}]
+    dict set offsets $name $offset
+    set count [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
+    set least [expr {[dict exists $fed $name] ? [dict get $fed $name] : 0}]
+    if {$offset > $tolerance && $count <= $least && ![dict exists $fed $name]} {
+      set feeding 1
+    }
+  }
   foreach name $leaves {
     set leaf [$block findInst $name]
-    set offset [expr {[leaf_mean $leaf] - $median}]
+    set offset [dict get $offsets $name]
     if {abs($offset) <= $tolerance} {
       continue
     }
@@ -302,6 +353,10 @@ for {set round 0} {$round < 8} {incr round} {
     set count [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
     set least [expr {[dict exists $fed $name] ? [dict get $fed $name] : 0}]
     set steps [expr {max(-1, min(1, round(-$offset / $stage_ps)))}]
+    set refeed [expr {$offset > $tolerance && $count <= $least && ![dict exists $fed $name]}]
+    if {$feeding && !$refeed} {
+      continue
+    }
     if {$steps > 0} {
       set net [[$leaf findITerm A] getNet]
       [$leaf findITerm A] disconnect
@@ -354,7 +409,9 @@ for {set round 0} {$round < 8} {incr round} {
         continue
       }
       set net [[$tap findITerm Y] getNet]
+      set old_driver [driver_of $leaf]
       [$leaf findITerm A] disconnect
+      drop_unloaded $old_driver
       for {set stage 0} {$stage < $needed} {incr stage} {
         set net [chain_buffer clkdelay_${name}_$stage $net {*}[along $path [expr {$stage * $distance / $needed}]]]
         if {$trunk_rule ne "NULL"} {

@@ -4,8 +4,9 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 # TIMING ECO ON THE ROUTED BLOCK
 # One mode a session: functional setup at the slow corner and hold at the fast one, then shift hold.
 # Timing comes from the routed block's extracted parasitics, read for each corner. New and changed
-# cells are legalized, and every net whose pins were added, resized or moved loses its wires, so that
-# the routing session that follows routes only those nets.
+# cells are legalized, and every net whose pins were added, resized or moved loses its wires and gets
+# new guides from an incremental global route in this same session. The global router keeps no
+# record of a net that an earlier session created, so the guides cannot wait for the routing stage.
 set mode $::env(ECO_MODE)
 set input [dict get {func 7_2_droute.odb shift 7_3_1_func.odb} $mode]
 set output [dict get {func 7_3_1_func.odb shift 7_3_2_shift.odb} $mode]
@@ -57,24 +58,6 @@ puts [format "ECO %s before: setup %.1f ps, hold %.1f ps" $mode $setup_before $h
 set before [cell_state]
 set pins_before [net_pins]
 
-# TIE CELLS
-# Placement leaves one tie cell for all the loads of a constant, and at the top those can lie 400 um
-# apart. Every load gets a tie cell of its own beside it.
-if {$mode eq "func" && [env_list ECO_TIE_SPLIT] eq "1"} {
-  foreach {cell pin} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 1 $library/$cell/$pin
-  }
-  # The repair commands refuse parasitics that an edit outside them left stale (EST-0104).
-  read_parasitics
-}
-
-# SLEW AND LOAD
-# Top nets that go round a partition are longer than the placement estimate that repaired them.
-if {$mode eq "func" && [env_list ECO_REPAIR_DESIGN] eq "1"} {
-  repair_design
-}
-
 # SURPLUS HOLD BUFFERS
 # The tree stage repairs hold on estimated clock arrivals, and a path that has hold to spare once
 # routed can still carry its buffers into a setup miss. A hold buffer on a path with less than
@@ -119,6 +102,40 @@ if {$mode eq "func" && [env_list ECO_HOLD_SURPLUS_PS] ne "" && $setup_before < $
     incr removed
   }
   puts "ECO: $removed surplus hold buffers removed"
+}
+
+# INCREMENTAL GLOBAL ROUTE
+# Removing a buffer while the incremental global route runs stops it (GRT-0703), since it cannot join
+# the two nets' routes from the guides. The removals come first, and the nets that they joined are
+# marked as changed by connecting one of their pins again.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -start_incremental
+set block [ord::get_db_block]
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
+    set iterm [lindex [[$block findNet $name] getITerms] 0]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# TIE CELLS
+# Placement leaves one tie cell for all the loads of a constant, and at the top those can lie 400 um
+# apart. Every load gets a tie cell of its own beside it.
+if {$mode eq "func" && [env_list ECO_TIE_SPLIT] eq "1"} {
+  foreach {cell pin} [concat $::env(TIE_LOW) $::env(TIE_HIGH)] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$pin
+  }
+  # The repair commands refuse parasitics that an edit outside them left stale (EST-0104).
+  read_parasitics
+}
+
+# SLEW AND LOAD
+# Top nets that go round a partition are longer than the placement estimate that repaired them.
+if {$mode eq "func" && [env_list ECO_REPAIR_DESIGN] eq "1"} {
+  repair_design
 }
 
 if {$mode eq "func" && [env_list ECO_SETUP_REPAIR] ne "0" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {
@@ -192,7 +209,9 @@ foreach name [dict keys $rip] {
     incr ripped
   }
 }
+global_route -end_incremental -congestion_report_file $stage_dir/reports/7_congestion_eco_$mode.rpt
 check_placement -verbose
 connect_supplies
 puts [format "ECO %s: %d cells added or changed, %d nets to route again" $mode [llength $changed] $ripped]
+puts [format "ECO %s after, on the repair's own parasitics: setup %.1f ps, hold %.1f ps" $mode [slack_ps max] [slack_ps min]]
 save_stage $output

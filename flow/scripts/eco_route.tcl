@@ -2,8 +2,8 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 
 # ROUTING OF THE ECO
-# Global routing gives new guides only to the nets that the ECO left without wires, and the detailed
-# router keeps every routed net and routes those.
+# The ECO sessions gave the nets that they changed new guides. The detailed router either routes
+# only those nets around the old wires, or every signal net again from its guides.
 load_stage 7_3_2_shift.odb
 setup_clocked_timing $::env(SDC_FUNC)
 setup_layers
@@ -17,11 +17,18 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $unrouted] signal nets without wires"
 if {[llength $unrouted] > 0} {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  set unguided 0
+  foreach net $unrouted {
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  puts "ECO: $unguided of them without guides"
   if {[env_list ECO_ROUTE_ALL] eq "1"} {
-    # Every signal net loses its wires and is routed again from a new global route. Routing only the
-    # new nets around the old wires left 391 spacing markers on M1 and M2 that no later pass removed,
-    # and the incremental global route gives no guides to nets that an earlier session created.
+    # Every signal net loses its wires and is routed again from its guides. Routing only the new nets
+    # around the old wires left 391 spacing markers on M1 and M2 that no later pass removed. A new
+    # full global route instead laid out every net afresh without the repair that follows the
+    # stage's own global route, and setup, hold and slew missed by up to 18 ps and 0.22 ns.
     set cleared 0
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -30,20 +37,6 @@ if {[llength $unrouted] > 0} {
       }
     }
     puts "ECO: wires of $cleared signal nets cleared"
-    global_route \
-      -congestion_report_file $stage_dir/reports/7_congestion_eco.rpt \
-      -congestion_iterations 100 \
-      -verbose
-  } else {
-    # The incremental router takes a net as changed when one of its pins is connected again.
-    global_route -start_incremental
-    foreach net $unrouted {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    global_route -end_incremental -congestion_report_file $stage_dir/reports/7_congestion_eco.rpt
   }
   # A pin that the router finds without access (DRT-1231) loses its net's wires, and routing starts
   # again. It was seen on nets that the ECO had not touched.
