@@ -138,6 +138,102 @@ if {$mode eq "func" && [env_list ECO_REPAIR_DESIGN] eq "1"} {
   repair_design
 }
 
+# SLEW ON THE EXTRACTED WIRES
+# repair_design judges a routed net on its own wire estimate, so a net whose route runs longer keeps
+# its slew miss (15 pins up to 360 ps on the previous top). The driver of every pin that comes within
+# ECO_SLEW_MARGIN percent of the limit on the extracted wires is sized up one drive step a round, since
+# routing the ECO again moved single nets' slew by up to 23%. The limit is tightened for the search only.
+proc slew_pins {} {
+  set report $::stage_dir/reports/7_3_slew_$::env(ECO_MODE).rpt
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set handle [open $report]
+  set pins {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The next stronger cell of the same function, flavour and pins
+proc stronger_master {master} {
+  if {![regexp {^([A-Z0-9]+)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} [$master getName] -> base flavour]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach other [$candidate getMasters] {
+      set name [$other getName]
+      if {![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_${flavour}\$" $name]} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      set area [expr {[$other getWidth] * [$other getHeight]}]
+      if {!$banned && $area > [$master getWidth] * [$master getHeight] && ($best eq "NULL" || $area < $best_area)} {
+        set best $other
+        set best_area $area
+      }
+    }
+  }
+  return $best
+}
+
+if {$mode eq "func" && [env_list ECO_SLEW_MARGIN] ne ""} {
+  set block [ord::get_db_block]
+  set library_limit $::env(ECO_SLEW_LIMIT_PS)
+  set_max_transition [expr {$library_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach pin [slew_pins] {
+      set split [string last / $pin]
+      set inst [$block findInst [db_name [string range $pin 0 [expr {$split - 1}]]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+    set changed 0
+    dict for {name driver} $drivers {
+      if {[[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
+        continue
+      }
+      set master [stronger_master [$driver getMaster]]
+      if {$master ne "NULL"} {
+        $driver swapMaster $master
+        incr changed
+      }
+    }
+    puts "ECO: slew round $round, [dict size $drivers] drivers near the limit, $changed sized up"
+    incr sized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  set_max_transition $library_limit [current_design]
+  puts "ECO: $sized drivers sized up for slew, [llength [slew_pins]] pins over the limit left"
+}
+
 if {$mode eq "func" && [env_list ECO_SETUP_REPAIR] ne "0" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN_PS) -repair_tns 100
 }
