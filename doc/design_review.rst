@@ -216,7 +216,8 @@ Clock structure review
 The clock budget and structure in the specification (section "Clock tree")
 were reviewed against the requirements alone, by working cases through the
 budget at SS, TT and FF. The table keeps the findings. Status is from the
-routed top of the run record "Clock structure" and its ``make flat`` run.
+routed top of the run record "Leaf balance and ECO guides" and its
+``make flat`` run.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +237,9 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - None yet. Aiming the root delay at the partitions' median sink would
        take about 15 ps off the latest top sink.
      - ``make flat`` (insertion at every sink, SS)
-     - missed on the top placed by the current flow: latest sink 629.1 ps at
-       SS, a top synchronizer behind four feed buffers, with every register
-       file at 580.4 to 587.6 ps (579.8 ps on the older placement)
+     - missed: latest sink 606.5 ps at SS, engine 1's register file behind
+       a north leg about 20 ps slower than the south ones; the top's own
+       sinks at most 561.5 ps
    * - CR-2
      - A partition gets a delay buffer at its pin only when it is a whole
        stage (20 to 25 ps) early, so up to 19 ps stays. With the expander's
@@ -247,8 +248,8 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - None yet. Finer delay cells at the partition pins, or a smaller
        spread inside the expander, which needs the partition rebuilt.
      - ``make flat`` (skew over every sink, SS and FF)
-     - missed on the top placed by the current flow: skew 137.8 ps at SS and
-       104.8 ps at FF (99.9 and 84.3 ps on the older placement)
+     - missed at SS: skew 105.2 ps (98.9 ps at TT, 92.9 ps at FF), from the
+       north legs
    * - CR-3
      - Nothing measures or trims the partition legs after routing. A leg
        that routes 42 ps late, as before, takes the skew to 106 ps and the
@@ -257,8 +258,9 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - The flat clock report gives each partition's arrivals. A trim of the
        pin delay buffers on the routed top is not built.
      - ``make flat`` (clock groups per partition)
-     - engine pins within 4.5 ps of each other on the top placed by the
-       current flow after its full reroute, and 11 to 24 ps apart before it
+     - showed: the north engines' pins 15 to 22 ps after the south ones once
+       routed, estimated within 0.4 ps; their legs routed on M5 and on M4
+       with jogs, the south ones on M7 and straight M4
    * - CR-4
      - Only ungated leaves and bank buffers are balanced about the median.
        A gated group whose detour routes 42 ps longer arrives at 599 ps.
@@ -266,8 +268,9 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - Clock gate feeds aim at the median register. Gated leaves are not
        balanced again after routing.
      - ``make flat`` (every sink)
-     - top sinks at 495.9 to 630.7 ps at SS on the top placed by the current
-       flow (479.9 to 558.7 ps on the older placement)
+     - closed in the tree stage: gated leaves and the ends of the long
+       register feeds are balanced with the rest; top sinks at 501.3 to
+       561.5 ps at SS once routed
    * - CR-5
      - The plan does not say whether the limits apply with the 5% late
        derate. With it the latest top leaf moves from 582 to 611 ps.
@@ -276,7 +279,7 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
        SS with the 5% late derate on every clock cell and wire, which is the
        stricter reading.
      - ``make flat``
-     - 629.1 ps and 137.8 ps with the derate
+     - 606.5 ps and 105.2 ps with the derate
    * - CR-6
      - Port budgets count both sides from a mean arrival, so up to 89 ps of
        skew and 51 ps of OCV between a late top leaf and an early expander
@@ -286,8 +289,7 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
        own arrivals. The top's port budgets count from the mean over the
        top's own registers, as in sign-off.
      - ``make flat`` (across a boundary)
-     - setup +22.7 ps at SS, hold -3.3 ps at FF (``u_scheduler`` into
-       engine 1's ``job_sounding``)
+     - setup +29.5 ps at SS, hold +1.8 ps at FF across a boundary
    * - CR-7
      - The top's sinks reach the partitions' through cell delay alone, so
        at FF the top moves about 36 ps early against the partitions, and a
@@ -295,8 +297,8 @@ routed top of the run record "Clock structure" and its ``make flat`` run.
      - Likely to miss
      - Flat insertion, skew and hold are reported at FF.
      - ``make flat`` at FF
-     - top mean 333.2 ps against engines 358.1 to 375.1 ps, skew 84.3 ps,
-       hold across a boundary -3.3 ps
+     - top mean 348.2 ps against engines 376.3 to 396.5 ps, skew 92.9 ps,
+       hold across a boundary +1.8 ps
    * - CR-8
      - The bank buffer is fed next to the nearest ungated leaf, but the
        registers that write the bank sit behind a clock gate, so the two

@@ -16,7 +16,8 @@ register tree, test-only scan ports in functional mode, and the top rebuilt
 from the tree) and :doc:`clean-rebuild` (both partitions rebuilt from an empty
 build folder and signed off, and the top stopped at its placement checks) and
 :doc:`empty-folder` (every level built from an empty build folder, the top
-with its routed timing ECO).
+with its routed timing ECO) and :doc:`leaf-balance` (the top rebuilt from its
+tree with every clock leaf balanced and an ECO that keeps its guides).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -330,6 +331,15 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,234 with banks and partitions (56.8%)
+   * - :doc:`leaf-balance`
+     - smc_top
+     - GDS, after the routed ECO
+     - +1.96 (sign-off)
+     - 0
+     - +6.07 (FF)
+     - 0
+     - 0 (router)
+     - 86,185 with banks and partitions (56.7%)
 
 .. toctree::
    :hidden:
@@ -347,3 +357,4 @@ area after the stage, macros excluded.
    clock-structure
    clean-rebuild
    empty-folder
+   leaf-balance

@@ -53,9 +53,9 @@ of the median register.
    * - Estimate after the tree
      - 509.4 to 654.5 ps
      - 526.7 to 571.6 ps
-   * - Routed, detailed route extraction
+   * - Routed, final extraction (``make flat``)
      - 491.2 to 629.1 ps
-     - 501.3 to 560.5 ps
+     - 501.3 to 561.5 ps
 
 ECO guides
 ----------
@@ -126,8 +126,8 @@ Own reports on the final extraction, one mode and corner a session:
      - 4 pins, worst 337.1 ps
 
 Four pins stay over the limit, on nets that are long wires rather than weak
-drivers: ``_18447_/A1`` at the west edge hangs 123 um from its driver, now a
-``BUFx6f``, and ``place15711/A`` 190 um from a ``BUFx4``. Sizing cannot mend
+drivers: ``_18447_/A1`` at the west edge lies about 130 um from its driver, now a
+``BUFx6f``, and ``place15711/A`` about 190 um from a ``BUFx4``. Sizing cannot mend
 those, and they need a buffer along the route. The ECO session itself, on a
 mix of extracted and estimated wires, counted 21 pins over the limit after
 its rounds, most of them partition inputs that the final extraction puts
@@ -136,29 +136,35 @@ under it.
 Flat timing and clocks
 ----------------------
 
-``make flat`` on the build with guides kept passed setup and hold in both
-modes at every corner, inside the partitions, across their boundaries and in
-the top alone. The clock figures missed at SS:
+``make flat`` on the kept build passed setup and hold in both modes at every
+corner, inside the partitions, across their boundaries and in the top alone.
+The clock figures missed at SS:
 
 .. code-block:: text
 
-    func_ss   setup top only +33.8, across a boundary +27.6   insertion 606.4  skew 105.2   FAIL
-    func_ff   hold top only +5.4, across a boundary +2.0      insertion 410.1  skew 92.9    PASS
-    func_tt                                                   insertion 481.2  skew 99.0    PASS
+    func_ss   setup top only +34.0, across a boundary +29.5   insertion 606.5  skew 105.2   FAIL
+    func_ff   hold top only +6.1, across a boundary +1.8      insertion 410.1  skew 92.9    PASS
+    func_tt                                                   insertion 481.2  skew 98.9    PASS
+    shift_ss  passes
+    shift_ff  hold top only +6.1, across a boundary +1.8                                  PASS
 
     group                 sinks      min     mean      max
-    top                    4624    501.3    539.7    560.5
+    top                    4624    501.3    540.3    561.5
     u_engine0              5623    567.4    585.6    595.3
     u_engine1              5623    568.8    587.0    596.7
-    u_engine2              5623    546.2    564.4    574.1
-    u_engine3              5623    552.4    570.7    580.3
-    u_expander             6946    519.4    553.0    580.7
-    latest u_engine1/u_qacc.u_ram/rclk 606.4
+    u_engine2              5623    546.3    564.5    574.1
+    u_engine3              5623    552.5    570.7    580.4
+    u_expander             6946    519.2    552.8    580.6
+    latest u_engine1/u_qacc.u_ram/rclk 606.5
+
+The build with guides kept and no slew sizing gave the same clock figures
+within 0.1 ps.
 
 The top's own tree is now inside the window, and the miss is the partition
 legs. The north engines arrive about 20 ps after the south ones, although the
-tree stage estimated their clock buffers within 0.4 ps of each other
-(241.2 to 241.6 ps):
+tree stage estimated their pin buffers within 0.4 ps of each other
+(241.2 to 241.6 ps). Stage delays in ps at SS, routed ones read on the build
+with guides kept, with the DEF's wires:
 
 .. code-block:: text
 
@@ -168,8 +174,9 @@ tree stage estimated their clock buffers within 0.4 ps of each other
     clkbuf_trunk_3 to clkbuf_pin_4     47.1    49.2   M4 with eight M2 and M3 jogs
     clkbuf_trunk_6 to clkbuf_pin_7     47.1    41.3   M4, straight
 
-Both legs come from one net each, and the router gave the north branches
-slower layers and a row of jogs round the pins along the engines' south edge.
+The three branches from ``clkbuf_trunk_2`` share one net, as do the two pins
+of each row, and the router gave the north branches the slower layers and a
+row of jogs down to M2 and M3 along y = 251 um, just south of the engines.
 The trunk and legs need layers of their own, or a balance of the legs on the
 routed database, before the flat insertion and skew can meet their limits.
 That is review risk CR-3.
@@ -177,10 +184,62 @@ That is review risk CR-3.
 Sign-off
 --------
 
-SIGNOFF_TEXT
+``signoff run signoff/smc_top.toml -j 11`` took 58 minutes, with the pending
+rows of the previous record:
+
+.. code-block:: text
+
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 1.7906 % (at most 1.7), 12.5 mV at wire18300 (207.576, 8.64)
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 4 pins over; worst u_cdc.u_tones_sync.q[1]$_DFF_P_/D 0.3371 ns (at most 0.32)
+    FAIL  slack        42 of 44 items passed
+            fail pending/setup/*: nothing fails under the pending row smc_top:slack:setup/*: remove the row
+            fail pending/hold/*: nothing fails under the pending row smc_top:slack:hold/*: remove the row
+    FAIL  record       20 of 21 items passed
+            fail setup_slack_ns: 0.00196, recorded as -0.018222 (within 0.0188)
+    SIGNOFF FAIL smc_top (not signed off): 26 passed; failed: ir, slack, record; open: electrical
+
+Setup and hold now pass in every mode and corner (+1.96 and +6.07 ps), and
+the two slack rows and the recorded figures were stale. Both are brought up
+to date. Drc, LVS, routing, clocks (port skew and clock slew), crossings,
+constraints, the grid and the function groups pass.
+
+The VSS drop is new. The peak sits on ``wire18300``, a ``BUFx12f`` beside the
+clock pin that drives the register tree's 124 um wire north, between the
+trunk's first buffer and bank 6. The previous top had the same buffer in the
+same place and dropped 1.57%, and the power at the workload moved only from
+245.21 to 245.66 mW, so the rise is local. We have not traced it. VDD
+dropped 1.17%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Empty build folder
+     - Leaf balance
+   * - Setup, func SS
+     - -18.2 ps, a bank 0 read
+     - +1.96 ps
+   * - Hold, FF
+     - -8.4 ps (func), -10.2 ps (shift)
+     - +6.07 ps
+   * - Slew, SS
+     - 0.5387 ns on 30 pins
+     - 0.3371 ns on 4 pins
+   * - IR drop, VSS
+     - 1.57%
+     - 1.79%
+
+``make netlist-bench`` passed on this build's routed netlists (tone interval
+495.19 cycles at R = 1, 3 cycles from request pin to data pin at all eight
+banks), as did ``make scan-flush LEVEL=smc_top`` and ``make four-state`` on
+the three routed netlists.
 
 Not run or unchecked
 --------------------
 
 - A trunk on fixed layers, or a balance of the legs after routing: not built.
-- The release run and ``make handoff``: not run on this build.
+- A buffer along the four long wires over the slew limit: not built.
+- The cause of the VSS drop's rise: not traced.
+- The release run: not run.

@@ -13,26 +13,23 @@ scheduler, the output mux and the APB registers.
 The design is **not signed off**. The RTL is frozen (commit ba40153) and its
 coverage is in CI. Both partition types give **SIGNOFF PASS** in their own
 sign-off runs, drc included, rebuilt from an empty build folder (run record
-"Empty build folder"). The top was built from that empty folder too, with
-the scan port buffers, the spread root delay buffers and the routed timing
-ECO, and routed with no router violation. It is the first top that the
-committed flow has placed itself since the functional SDC bounded the scan
-ports, and it misses more than the top of run record "Clock structure",
-whose placement came from an older run:
+"Empty build folder"). The top was rebuilt from its clock tree on that
+placement (run record "Leaf balance and ECO guides"), with every core-clock
+leaf, long register feed and bank buffer balanced about the median register,
+and a routed timing ECO that keeps its global route and sizes up drivers near
+the slew limit. Its setup and hold now pass in both modes, in the top's own
+reports and in flat timing across both levels. Two classes are open:
 
-- flat insertion delay 629.1 ps and skew 137.8 ps at SS (limits 595 and 100),
-  from one top synchronizer register behind four clock feed buffers, while
-  every register file arrives at 580 to 588 ps
-- setup -18.2 ps on one bank read into the crossbar, hold -8.4 ps on one bank
-  write-data pin (-10.2 ps in shift, on a partition scan input), and 30 pins
-  over the 320 ps slew limit, all from the full reroute that the ECO needs
-  (see the record)
+- flat insertion delay 606.5 ps and skew 105.2 ps at SS (limits 595 and 100).
+  The top's own sinks arrive at 501.3 to 560.5 ps, but the two north engines
+  arrive about 20 ps after the south ones, because the router put their clock
+  legs on slower layers with a row of jogs
+- the top's sign-off run: slack passes in every mode and corner (setup
+  +1.96 ps, hold +6.07 ps), as do drc, LVS, routing, clocks and crossings.
+  It fails on the VSS drop (1.79% against 1.7%, beside the clock pin) and
+  stays open on slew (4 pins up to 0.337 ns on long wires)
 
-The report input now meets setup with 30.1 ps to spare, every top scan input
-has its port buffer, and the VSS drop is 1.57%. The top's sign-off run gave
-SIGNOFF FAIL, on setup, hold and slew and on the two pending rows that these
-fixes made stale (now removed). Every open item stands in `signoff/pending` with
-its figure and cause.
+Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -42,32 +39,33 @@ its figure and cause.
 | Read latency, every bank | equal, at most 5 | 4 on every engine's register; 3 cycles pin to pin at all eight banks on the routed netlists | bench `+test=workload`, netlist bench |
 | Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | empty build folder |
 | Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | empty build folder, sign-off |
-| Setup at SS, top routed | 0 ps | -18.2 on 1 endpoint, a bank 0 read; `rpt_tvalid` +30.1 | empty build folder, sign-off |
-| Hold at FF, top routed | 0 ps | -8.4 on 1 endpoint (func), -10.2 on 2 (shift) | empty build folder, sign-off |
-| Flat setup and hold, both levels | 0 ps | setup -18.2 in the top, +15.6 across a boundary (SS); hold -8.4 in the top, -0.6 across a boundary (FF, func), -11.1 across a boundary (FF, shift) | empty build folder, `make flat` |
+| Setup at SS, top routed | 0 ps | +1.96 (sign-off), +2.0 (own report) | leaf balance, sign-off |
+| Hold at FF, top routed | 0 ps | +6.07 (sign-off); +6.1 func, +7.3 shift (own reports) | leaf balance, sign-off |
+| Flat setup and hold, both levels | 0 ps | setup +34.0 in the top, +29.5 across a boundary, +48.8 inside a partition (SS); hold +6.1 in the top, +1.8 across a boundary, +4.4 inside a partition (FF, both modes) | leaf balance, `make flat` |
 | Partition insertion delay at SS | equal for both types | engine 312.1, expander 309.0 | partition rebuild |
-| Insertion delay, flat, at SS | 595 ps | 629.1 at one top synchronizer, register files 580.4 to 587.6 (TT 490.2, FF 414.9) | empty build folder, `make flat` |
-| Skew over all sinks, flat, at SS | 100 ps | 137.8 (TT 116.0, FF 104.8) | empty build folder, `make flat` |
-| Clock slew at TT | 60 ps | every level passes sign-off | empty build folder, sign-off |
-| Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | empty build folder, sign-off |
-| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.7% (routed) | empty build folder |
+| Insertion delay, flat, at SS | 595 ps | 606.5 at engine 1's register file; top sinks at most 561.5 (TT 481.2, FF 410.1) | leaf balance, `make flat` |
+| Skew over all sinks, flat, at SS | 100 ps | 105.2 (TT 98.9, FF 92.9) | leaf balance, `make flat` |
+| Clock slew at TT | 60 ps | every level passes sign-off | empty build folder and leaf balance, sign-off |
+| Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | leaf balance, sign-off |
+| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.9% (routed) | empty build folder, leaf balance |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
 | Static IR drop, partitions | 0.3% | engine 0.27% and 0.26%, expander 0.24% and 0.27% (VDD and VSS) | partition rebuild, sign-off |
-| Static IR drop, top | 1.7% | 1.17% VDD, 1.57% VSS | empty build folder, sign-off |
-| DRC of the top's GDS | no class beyond a stock block's | passes | empty build folder, sign-off |
+| Static IR drop, top | 1.7% | VSS 1.79%, beside the clock pin; VDD 1.17% | leaf balance, sign-off |
+| DRC of the top's GDS | no class beyond a stock block's | passes | leaf balance, sign-off |
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/18, engine 29/20, expander 30/19 | top rebuild, CI |
 
-Figures come from the runs in [runs/](runs/index.rst): the empty build folder
-record (every level built from an empty build folder at commit da7314f, the
-top's routed ECO as committed in c6454d4 and its open-net fix after it, and
-the top signed off on that build), the partition rebuild record at commit
-02001fb, RTL freeze at ba40153 and the trial netlist at f277476. The netlist
-bench ran on the routed netlists of the empty build folder record. Sizes
-synthesized at RTL freeze are the planned sizes from then on (see the
-specification, section "Sizes").
+Figures come from the runs in [runs/](runs/index.rst): the leaf balance
+record (the top rebuilt from its clock tree with the flow of commit 7d8e11e,
+signed off, and its `make flat`), the empty build folder record (both
+partitions built from an empty build folder at commit da7314f and signed off),
+the partition rebuild record at commit 02001fb, RTL freeze at ba40153 and the
+trial netlist at f277476. The netlist bench, scan flush and four-state check
+ran on the routed netlists of the leaf balance record. Sizes synthesized at
+RTL freeze are the planned sizes from then on (see the specification, section
+"Sizes").
 
 ## Release 1.0
 
