@@ -203,7 +203,18 @@ rows of the previous record:
 Setup and hold now pass in every mode and corner (+1.96 and +6.07 ps), and
 the two slack rows and the recorded figures were stale. Both are brought up
 to date. Drc, LVS, routing, clocks (port skew and clock slew), crossings,
-constraints, the grid and the function groups pass.
+constraints, the grid and the function groups pass. A second run of the four
+groups concerned, with the new pending rows and figures
+(``--only slack,electrical,ir,record``), gave:
+
+.. code-block:: text
+
+    OPEN  electrical   11 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    OPEN  ir           1 of 2 items passed
+    PASS  record       4 of 4 items passed
+
+so the top now stands open on the VSS drop and on slew alone.
 
 The VSS drop is new. The peak sits on ``wire18300``, a ``BUFx12f`` beside the
 clock pin that drives the register tree's 124 um wire north, between the
@@ -242,4 +253,5 @@ Not run or unchecked
 - A trunk on fixed layers, or a balance of the legs after routing: not built.
 - A buffer along the four long wires over the slew limit: not built.
 - The cause of the VSS drop's rise: not traced.
-- The release run: not run.
+- The release run: not run. ``make handoff`` ran on this build and wrote all
+  27 views (720.3 MB).

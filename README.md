@@ -26,8 +26,9 @@ reports and in flat timing across both levels. Two classes are open:
   legs on slower layers with a row of jogs
 - the top's sign-off run: slack passes in every mode and corner (setup
   +1.96 ps, hold +6.07 ps), as do drc, LVS, routing, clocks and crossings.
-  It fails on the VSS drop (1.79% against 1.7%, beside the clock pin) and
-  stays open on slew (4 pins up to 0.337 ns on long wires)
+  With the pending rows brought up to date it stands open on the VSS drop
+  (1.79% against 1.7%, beside the clock pin) and on slew (4 pins up to
+  0.337 ns on long wires) alone
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -72,8 +73,8 @@ RTL freeze are the planned sizes from then on (see the specification, section
 Not released. The release needs one `make signoff` and one `make handoff`
 from a clean clone with an empty build folder, at the release commit, and a
 record of that run. `make handoff` has been run on the routed databases of
-the clock structure record, with every view written; the full clean run has
-not been made.
+the leaf balance record (27 files, 720.3 MB, every view written); the full
+clean run has not been made.
 
 ## Layout of the repository
 
