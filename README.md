@@ -18,17 +18,19 @@ placement (run record "Leaf balance and ECO guides"), with every core-clock
 leaf, long register feed and bank buffer balanced about the median register,
 and a routed timing ECO that keeps its global route and sizes up drivers near
 the slew limit. Its setup and hold now pass in both modes, in the top's own
-reports and in flat timing across both levels. Two classes are open:
+reports, in its sign-off run and in flat timing across both levels. Three
+items are open:
 
 - flat insertion delay 606.5 ps and skew 105.2 ps at SS (limits 595 and 100).
-  The top's own sinks arrive at 501.3 to 560.5 ps, but the two north engines
+  The top's own sinks arrive at 501.3 to 561.5 ps, but the two north engines
   arrive about 20 ps after the south ones, because the router put their clock
   legs on slower layers with a row of jogs
-- the top's sign-off run: slack passes in every mode and corner (setup
-  +1.96 ps, hold +6.07 ps), as do drc, LVS, routing, clocks and crossings.
-  With the pending rows brought up to date it stands open on the VSS drop
-  (1.79% against 1.7%, beside the clock pin) and on slew (4 pins up to
-  0.337 ns on long wires) alone
+- the VSS drop at the top, 1.79% against 1.7%, beside the clock pin
+- slew at the top, 4 pins up to 0.337 ns against 0.32 ns on long wires
+
+The top's sign-off run passes slack in every mode and corner (setup +1.96 ps,
+hold +6.07 ps), drc, LVS, routing, clocks and crossings, and with its pending
+rows brought up to date it stands open on the last two items alone.
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
