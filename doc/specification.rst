@@ -574,6 +574,10 @@ Power grid and IR drop
   pitch per rail.
 - The chip feeds the block from M9 at bumps, which we take as a 50 um grid for
   each rail. Each bump is modeled as the strap points under a 16 um pad.
+- The top's core straps stop 1.62 um from a bank or a partition, one rail
+  pitch inside the 2.16 um placement halo. Cut at the halo itself, the rail of
+  the last row before it got no vias along a whole bank row, and a clock
+  buffer on that rail under banks 5 and 6 sat 12.5 mV (1.79%) down.
 
 Drops add across the levels, so the 2% limit per rail is split as 1.7% at the
 top and 0.3% inside each partition. The analysis assumes 6 mW per bank and
@@ -653,11 +657,15 @@ Structure
   buffer halfway along its path. Each pin has a buffer of its own beside it.
   The four engine legs are mirror images of each other about the die's
   center.
-- The trunk, the legs and the long feeds below are drawn at minimum width on
+- The legs, from the trunk's end to the partitions' pin buffers, run on M6
+  across and M7 along. Their guides are moved to those layers after global
+  routing, because the global router chose layers leg by leg and the north
+  legs came 20 ps after the south ones (run record "Leaf balance and ECO
+  guides").
+- The trunk below the middle and the long feeds are drawn at minimum width on
   M4 to M7. Drawn at twice the width and spacing, or with every clock net
   kept to M5 to M7, the top did not finish detailed routing (run record
-  "Clock structure"), so the estimates after placement still miss the legs
-  that the router lays on M3 and M4.
+  "Clock structure").
 - A partition whose registers come a stage or more before the latest gets
   delay buffers at its clock pin. The latency behind each pin is read from the
   slow timing view of the routed partition.

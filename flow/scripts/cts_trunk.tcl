@@ -66,12 +66,13 @@ set net $root_net
 for {set y [expr {$port_y + $step}]} {$y < $middle_y} {incr y $step} {
   set net [trunk_buffer $net $port_x $y]
 }
-set net [trunk_buffer $net $port_x $middle_y]
+set net [trunk_buffer $net $port_x $middle_y leg]
 set trunk_net $net
 
-# BRANCHES
+# LEGS
 # Partitions whose clock pins share a row hang on one buffer on the trunk's axis at that row. A partition
 # alone in its row gets a buffer halfway along its path instead, so every pin is two stages past the trunk.
+# The legs' buffers and nets are named clkbuf_leg_* and clknet_leg_*, so that routing can find them.
 set rows [dict create]
 foreach iterm $partition_clocks {
   set box [$iterm getBBox]
@@ -91,7 +92,7 @@ dict for {row iterms} $rows {
     set x [expr {$port_x + ($pin_x > $port_x ? $across : -$across)}]
     set y [expr {$middle_y + ($pin_y > $middle_y ? 1 : -1) * ($half - $across)}]
   }
-  set net [trunk_buffer $trunk_net $x $y]
+  set net [trunk_buffer $trunk_net $x $y leg]
   # Each pin gets a buffer of its own beside it. Two pins 90 um either side of one row buffer
   # had a clock slew of 135 ps at SS.
   foreach iterm $iterms {

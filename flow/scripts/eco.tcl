@@ -230,8 +230,66 @@ if {$mode eq "func" && [env_list ECO_SLEW_MARGIN] ne ""} {
       break
     }
   }
+  puts "ECO: $sized drivers sized up for slew"
+
+  # Pins still near the limit sit at the end of a wire too long for any drive strength (130 to 190 um
+  # on the previous top). Their net is split by buffers spaced evenly along the path from the driver,
+  # one for every ECO_SLEW_BUFFER_STEP um.
+  source $::env(FLOW_DIR)/scripts/clock_paths.tcl
+  set buffer_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
+  set buffer_step [ord::microns_to_dbu $::env(ECO_SLEW_BUFFER_STEP)]
+  set far_loads [dict create]
+  foreach pin [slew_pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [db_name [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {[$iterm isInputSignal]} {
+      dict lappend far_loads [$iterm getNet] $iterm
+    }
+  }
+  set inserted 0
+  dict for {net loads} $far_loads {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [detour $driver_x $driver_y [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] path length
+    set count [expr {max(1, int(ceil(double($length) / $buffer_step)) - 1)}]
+    set feed $net
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      lassign [along $path [expr {$stage * $length / ($count + 1)}]] x y
+      set buffer [odb::dbInst_create $block $buffer_master slew_buffer_$inserted]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block slew_net_$inserted]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      set feed $output
+      incr inserted
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    puts [format "ECO: %s, %d loads %.1f um from %s, %d slew buffers" [$net getName] [llength $loads] \
+      [ord::dbu_to_microns $length] [[$driver getInst] getName] $count]
+  }
+  if {$inserted > 0} {
+    read_parasitics
+  }
   set_max_transition $library_limit [current_design]
-  puts "ECO: $sized drivers sized up for slew, [llength [slew_pins]] pins over the limit left"
+  puts "ECO: $inserted slew buffers inserted, [llength [slew_pins]] pins over the limit left"
 }
 
 if {$mode eq "func" && [env_list ECO_SETUP_REPAIR] ne "0" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {

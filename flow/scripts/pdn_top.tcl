@@ -28,9 +28,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANKS
-# Their supply pins are M4 straps, crossed here by M5 straps.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(BANK_MASTER) \
-  -halo [lrepeat 4 $::env(MACRO_HALO)]
+# Their supply pins are M4 straps, crossed here by M5 straps. The core grid stops PDN_MACRO_HALO short
+# of a macro, a rail pitch inside the placement halo, so the rail of the last row before the halo keeps
+# its vias to the M5 straps.
+set halo [lrepeat 4 $::env(PDN_MACRO_HALO)]
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $::env(BANK_MASTER) -halo $halo
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
 add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid banks -layers {M4 M5}
@@ -40,7 +42,7 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 # PARTITIONS
 # Their M6 supply pins are reached from the M8 mesh and the M7 straps by stacked vias.
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
-  -cells [list $::env(ENGINE_MASTER) $::env(EXPANDER_MASTER)] -halo [lrepeat 4 $::env(MACRO_HALO)]
+  -cells [list $::env(ENGINE_MASTER) $::env(EXPANDER_MASTER)] -halo $halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

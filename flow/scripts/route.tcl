@@ -61,4 +61,67 @@ if {$antenna_layers > 0} {
   }
 }
 
+# CLOCK LEGS
+# The global router puts each leg of the partition clock trunk on whatever layers it finds free, and
+# on the previous top it took M5 north and M7 south from the trunk's end, and M4 along both pin rows,
+# where the detailed router then jogged the north one down to M2 eight times. The north engines came
+# 20 ps after the south ones. So every run of a leg's guides longer than four cells is moved to
+# CLOCK_LEG_LAYERS (across, then along), and the guides at its ends and pins get the full stack up to them.
+if {[env_list CLOCK_LEG_NETS] ne ""} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  lassign [lmap name $::env(CLOCK_LEG_LAYERS) {$tech findLayer $name}] across along
+  set top_level [$along getRoutingLevel]
+  set gcell [expr {[lindex [[$block getGCellGrid] getGridX] 1] - [lindex [[$block getGCellGrid] getGridX] 0]}]
+  foreach net [$block getNets] {
+    if {![string match $::env(CLOCK_LEG_NETS) [$net getName]]} {
+      continue
+    }
+    set kept {}
+    set stacks [dict create]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lassign $corners x0 y0 x1 y1
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      if {$x1 - $x0 > 4 * $gcell} {
+        set layer $across
+        set via $across
+        dict set stacks [list $x0 $y0 [expr {$x0 + $gcell}] $y1] 1
+        dict set stacks [list [expr {$x1 - $gcell}] $y0 $x1 $y1] 1
+      } elseif {$y1 - $y0 > 4 * $gcell} {
+        set layer $along
+        set via $along
+        dict set stacks [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] 1
+        dict set stacks [list $x0 [expr {$y1 - $gcell}] $x1 $y1] 1
+      } else {
+        dict set stacks $corners 1
+      }
+      lappend kept [list $layer $via $corners [$guide isConnectedToTerm]]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set present [dict create]
+    foreach item $kept {
+      lassign $item layer via corners term
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$corners] 0]
+      $guide setIsConnectedToTerm $term
+      dict set present [list [$layer getName] $corners] 1
+    }
+    dict for {corners unused} $stacks {
+      for {set level 1} {$level <= $top_level} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        if {[dict exists $present [list [$layer getName] $corners]]} {
+          continue
+        }
+        set via [expr {$level < $top_level ? [$tech findRoutingLayer [expr {$level + 1}]] : $layer}]
+        odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$corners] 0
+      }
+    }
+    puts "[$net getName]: [llength [$net getGuides]] guides, long runs on $::env(CLOCK_LEG_LAYERS)"
+  }
+}
+
 save_stage 7_1_groute.odb
