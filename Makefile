@@ -204,6 +204,7 @@ endif
 ifeq ($(ROUTE_ECO),1)
 $(B)/7_3_eco.odb: private THREADS = $(ECO_THREADS)
 $(B)/7_3_eco.odb: $(B)/7_3_eco.stamp $(FF_LIBS)
+	rm -f $(B)/7_3_1_func.odb $(B)/7_3_2_shift.odb
 	ECO_MODE=func $(OPENROAD) -log $(B)/logs/7_3_1_eco_func.log $(SCRIPTS)/eco.tcl
 	ECO_MODE=shift $(OPENROAD) -log $(B)/logs/7_3_2_eco_shift.log $(SCRIPTS)/eco.tcl
 	$(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl
@@ -212,8 +213,14 @@ $(B)/7_3_eco.odb: $(B)/7_3_eco.stamp
 	cp $(B)/7_2_droute.odb $@
 endif
 
-$(B)/final.odb: $(B)/7_3_eco.odb $(SCRIPTS)/fill.tcl
+$(B)/final.odb: $(B)/7_3_eco.odb $(SCRIPTS)/fill.tcl $(if $(ECO_VT_HOLD_PS),$(SCRIPTS)/eco_vt.tcl)
 	$(OPENROAD) -log $(B)/logs/7_4_fill.log $(SCRIPTS)/fill.tcl
+ifdef ECO_VT_HOLD_PS
+	EXTRACT_ODB=final.odb EXTRACT_SPEF=7_4_fill.spef $(OPENROAD) -log $(B)/logs/7_4_1_extract.log $(SCRIPTS)/extract.tcl
+	rm -f $(B)/7_4_2_vt_func.odb
+	ECO_MODE=func $(OPENROAD) -log $(B)/logs/7_4_2_vt_func.log $(SCRIPTS)/eco_vt.tcl
+	ECO_MODE=shift $(OPENROAD) -log $(B)/logs/7_4_3_vt_shift.log $(SCRIPTS)/eco_vt.tcl
+endif
 
 $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.odb $(SCRIPTS)/route_outputs.tcl $(RCX_RULES)
 	$(OPENROAD) -log $(B)/logs/7_5_outputs.log $(SCRIPTS)/route_outputs.tcl

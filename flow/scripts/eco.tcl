@@ -272,10 +272,10 @@ if {$mode eq "func" && [env_list ECO_SLEW_MARGIN] ne ""} {
       set buffer [odb::dbInst_create $block $buffer_master slew_buffer_$inserted]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block slew_net_$inserted]
+      set slew_net [odb::dbNet_create $block slew_net_$inserted]
       [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $output
-      set feed $output
+      [$buffer findITerm Y] connect $slew_net
+      set feed $slew_net
       incr inserted
     }
     foreach iterm $loads {
