@@ -622,8 +622,9 @@ share them out as follows.
        timing views of the routed partitions)
    * - Routing and estimate margin
      - 35 ps
-     - The trunk is placed on estimates. The engines' legs differed by 42 ps
-       once routed when their wires were left to M3 and M4
+     - The trunk is placed on estimates. With the legs on M6 and M7 the four
+       engine pins came within 0.8 ps of each other once routed, where on
+       the router's own layers they had differed by up to 42 ps
    * - Insertion delay, latest sink
      - 595 ps
      - Limit

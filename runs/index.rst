@@ -17,7 +17,10 @@ from the tree) and :doc:`clean-rebuild` (both partitions rebuilt from an empty
 build folder and signed off, and the top stopped at its placement checks) and
 :doc:`empty-folder` (every level built from an empty build folder, the top
 with its routed timing ECO) and :doc:`leaf-balance` (the top rebuilt from its
-tree with every clock leaf balanced and an ECO that keeps its guides).
+tree with every clock leaf balanced and an ECO that keeps its guides) and
+:doc:`clock-legs` (the top rebuilt from its grid with its clock legs on M6
+and M7, its grid kept inside the banks' halo, slew buffers in the ECO and hold
+mended by threshold voltage).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -340,6 +343,15 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,185 with banks and partitions (56.7%)
+   * - :doc:`clock-legs`
+     - smc_top
+     - GDS, after the routed ECO and the threshold-voltage stage
+     - +14.8 (sign-off)
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router)
+     - 86,258 with banks and partitions (56.8%)
 
 .. toctree::
    :hidden:
@@ -358,3 +370,4 @@ area after the stage, macros excluded.
    clean-rebuild
    empty-folder
    leaf-balance
+   clock-legs
