@@ -192,3 +192,63 @@ the crossbar's response registers behind their clock gates. The top's own
 sinks moved about 12 ps later than in the previous build, which we have not
 traced. The run before the threshold-voltage stage gave the same figures
 except hold in the top alone (-3.2 ps at FF in both modes).
+
+Sign-off
+--------
+
+A first run of ``signoff run signoff/smc_top.toml -j 11`` (63 minutes), on
+the build before the threshold-voltage stage and with the previous pending
+rows, failed slack on the one hold path (-3.2 ps at FF in both modes) and ir
+on the pending row alone (``nothing fails under the pending row
+smc_top:ir:drop/VSS: remove the row``). The VSS and flat-timing rows were
+then removed and the slew row brought up to date. The run on the kept build
+took 62 minutes:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst u_cdc.u_tones_sync.q[2]$_DFF_P_/D 0.352 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst u_cdc.u_tones_sync.q[2]$_DFF_P_/D 0.3237 ns (at most 0.32)
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF OPEN smc_top (not signed off): 29 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Leaf balance
+     - Clock legs
+   * - Setup, func SS
+     - +1.96 ps
+     - +12.9 ps
+   * - Hold, FF
+     - +6.07 ps
+     - +6.91 ps
+   * - Slew, SS
+     - 0.3371 ns on 4 pins
+     - 0.352 ns on 5 pins
+   * - IR drop, VSS and VDD
+     - 1.79% and 1.17%
+     - 1.01% and 1.17%
+   * - Power at the workload
+     - 245.66 mW
+     - 245.68 mW
+
+``make netlist-bench`` passed on this build's routed netlists (tone interval
+495.19 cycles at R = 1, 3 cycles from request pin to data pin at all eight
+banks), as did ``make scan-flush LEVEL=smc_top`` and ``make four-state``.
+
+Not run or unchecked
+--------------------
+
+- Slew on the five pins: two attempts so far (driver sizing, buffers along
+  the path), both made on the parasitics before the ECO's own routing. A
+  slew pass on the final extraction is not built.
+- Why the top's own sinks came about 12 ps later than in the previous build:
+  not traced.
+- ``make handoff`` was not run on this build, and the release run was not
+  made.

@@ -346,7 +346,7 @@ area after the stage, macros excluded.
    * - :doc:`clock-legs`
      - smc_top
      - GDS, after the routed ECO and the threshold-voltage stage
-     - +14.8 (sign-off)
+     - +12.9 (sign-off)
      - 0
      - +6.9 (FF)
      - 0

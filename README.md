@@ -25,9 +25,10 @@ One item is open:
 - slew at the top, 5 pins up to 0.352 ns against 0.32 ns at SS, on nets that
   the ECO's routing made slower after its slew step had passed them
 
-The top's sign-off run passes slack, IR drop (VSS 1.01%, VDD 1.17%), drc,
-LVS, routing, clocks and crossings, and stands open on slew alone, which
-stands in `signoff/pending` with its figure and cause.
+The top's sign-off run gives SIGNOFF OPEN with 29 groups passed, among them
+slack, IR drop (VSS 1.01%, VDD 1.17%), drc, LVS, routing, clocks and
+crossings. It stands open on slew alone, which stands in `signoff/pending`
+with its figure and cause.
 
 ## Targets
 
@@ -37,8 +38,8 @@ stands in `signoff/pending` with its figure and cause.
 | Read latency, every bank | equal, at most 5 | 4 on every engine's register; 3 cycles pin to pin at all eight banks on the routed netlists | bench `+test=workload`, netlist bench |
 | Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | empty build folder |
 | Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | empty build folder, sign-off |
-| Setup at SS, top routed | 0 ps | +14.8 (sign-off and own report) | clock legs, sign-off |
-| Hold at FF, top routed | 0 ps | +6.9 func and shift (sign-off and own reports) | clock legs, sign-off |
+| Setup at SS, top routed | 0 ps | +12.9 (sign-off), +14.8 (own report) | clock legs, sign-off |
+| Hold at FF, top routed | 0 ps | +6.91 func and shift (sign-off), +6.9 (own reports) | clock legs, sign-off |
 | Flat setup and hold, both levels | 0 ps | setup +12.9 in the top, +65.1 across a boundary, +48.8 inside a partition (SS); hold +6.9 in the top, +3.0 across a boundary, +4.4 inside a partition (FF, both modes) | clock legs, `make flat` |
 | Partition insertion delay at SS | equal for both types | engine 312.1, expander 309.0 | partition rebuild |
 | Insertion delay, flat, at SS | 595 ps | 584.6 at engine 1's register file; top sinks at most 571.4 (TT 460.2, FF 389.8) | clock legs, `make flat` |
