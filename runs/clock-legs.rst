@@ -250,5 +250,5 @@ Not run or unchecked
   slew pass on the final extraction is not built.
 - Why the top's own sinks came about 12 ps later than in the previous build:
   not traced.
-- ``make handoff`` was not run on this build, and the release run was not
-  made.
+- The release run was not made. ``make handoff`` ran on this build and
+  wrote all 27 views (721.0 MB).

@@ -71,8 +71,8 @@ RTL freeze are the planned sizes from then on (see the specification, section
 Not released. The release needs one `make signoff` and one `make handoff`
 from a clean clone with an empty build folder, at the release commit, and a
 record of that run. `make handoff` has been run on the routed databases of
-the leaf balance record (27 files, 720.3 MB, every view written), not yet on
-those of the clock legs record, and the full clean run has not been made.
+the clock legs record (27 files, 721.0 MB, every view written, manifest at
+commit 7dd2e65), and the full clean run has not been made.
 
 ## Layout of the repository
 
