@@ -193,7 +193,8 @@ $(B)/7_2_droute.spef: $(B)/7_2_droute.odb $(SCRIPTS)/extract.tcl $(RCX_RULES)
 # routing of the nets that it touched. A block that meets timing passes through unchanged.
 # A level without the ECO copies the routed block, so its scripts are no input there.
 ECO_INPUTS = $(B)/7_2_droute.odb $(B)/7_2_droute.spef \
-  $(if $(filter 1,$(ROUTE_ECO)),$(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl)
+  $(if $(filter 1,$(ROUTE_ECO)),$(SDC_FUNC) $(SDC_SHIFT) $(SCRIPTS)/open.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl \
+    $(SCRIPTS)/slew_buffers.tcl $(SCRIPTS)/clock_paths.tcl $(if $(ECO_ROUTED_SLEW_MARGIN),$(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_slew.tcl $(RCX_RULES)))
 $(B)/7_3_eco.stamp: FORCE $(ECO_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section CTS --section ECO --files $(ECO_INPUTS)
 
@@ -204,10 +205,17 @@ endif
 ifeq ($(ROUTE_ECO),1)
 $(B)/7_3_eco.odb: private THREADS = $(ECO_THREADS)
 $(B)/7_3_eco.odb: $(B)/7_3_eco.stamp $(FF_LIBS)
-	rm -f $(B)/7_3_1_func.odb $(B)/7_3_2_shift.odb
+	rm -f $(B)/7_3_1_func.odb $(B)/7_3_2_shift.odb $(B)/7_3_3_route.odb $(B)/7_3_5_slew.odb $(B)/logs/7_3_6_slew_route.log
 	ECO_MODE=func $(OPENROAD) -log $(B)/logs/7_3_1_eco_func.log $(SCRIPTS)/eco.tcl
 	ECO_MODE=shift $(OPENROAD) -log $(B)/logs/7_3_2_eco_shift.log $(SCRIPTS)/eco.tcl
-	$(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl
+ifdef ECO_ROUTED_SLEW_MARGIN
+	ECO_ROUTE_INPUT=7_3_2_shift.odb ECO_ROUTE_OUTPUT=7_3_3_route.odb $(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl
+	EXTRACT_ODB=7_3_3_route.odb EXTRACT_SPEF=7_3_3_route.spef $(OPENROAD) -log $(B)/logs/7_3_4_extract.log $(SCRIPTS)/extract.tcl
+	$(OPENROAD) -log $(B)/logs/7_3_5_slew.log $(SCRIPTS)/eco_slew.tcl
+	ECO_ROUTE_INPUT=7_3_5_slew.odb ECO_ROUTE_OUTPUT=7_3_eco.odb ECO_ROUTE_ALL=0 $(OPENROAD) -log $(B)/logs/7_3_6_slew_route.log $(SCRIPTS)/eco_route.tcl
+else
+	ECO_ROUTE_INPUT=7_3_2_shift.odb ECO_ROUTE_OUTPUT=7_3_eco.odb $(OPENROAD) -log $(B)/logs/7_3_3_eco_route.log $(SCRIPTS)/eco_route.tcl
+endif
 else
 $(B)/7_3_eco.odb: $(B)/7_3_eco.stamp
 	cp $(B)/7_2_droute.odb $@

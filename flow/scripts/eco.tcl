@@ -143,23 +143,8 @@ if {$mode eq "func" && [env_list ECO_REPAIR_DESIGN] eq "1"} {
 # its slew miss (15 pins up to 360 ps on the previous top). The driver of every pin that comes within
 # ECO_SLEW_MARGIN percent of the limit on the extracted wires is sized up one drive step a round, since
 # routing the ECO again moved single nets' slew by up to 23%. The limit is tightened for the search only.
-proc slew_pins {} {
-  set report $::stage_dir/reports/7_3_slew_$::env(ECO_MODE).rpt
-  report_check_types -max_slew -violators -no_line_splits > $report
-  set handle [open $report]
-  set pins {}
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $handle
-  return $pins
-}
-
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
+source $::env(FLOW_DIR)/scripts/slew_buffers.tcl
+set slew_report $stage_dir/reports/7_3_slew_$mode.rpt
 
 # The next stronger cell of the same function, flavour and pins
 proc stronger_master {master} {
@@ -200,14 +185,12 @@ if {$mode eq "func" && [env_list ECO_SLEW_MARGIN] ne ""} {
   set sized 0
   for {set round 0} {$round < 3} {incr round} {
     set drivers [dict create]
-    foreach pin [slew_pins] {
-      set split [string last / $pin]
-      set inst [$block findInst [db_name [string range $pin 0 [expr {$split - 1}]]]]
-      if {$inst eq "NULL"} {
+    foreach pin [slew_pins $slew_report] {
+      set iterm [pin_iterm $pin]
+      if {$iterm eq "NULL"} {
         continue
       }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      foreach iterm [$net getITerms] {
+      foreach iterm [[$iterm getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
           dict set drivers [[$iterm getInst] getName] [$iterm getInst]
         }
@@ -233,63 +216,13 @@ if {$mode eq "func" && [env_list ECO_SLEW_MARGIN] ne ""} {
   puts "ECO: $sized drivers sized up for slew"
 
   # Pins still near the limit sit at the end of a wire too long for any drive strength (130 to 190 um
-  # on the previous top). Their net is split by buffers spaced evenly along the path from the driver,
-  # one for every ECO_SLEW_BUFFER_STEP um.
-  source $::env(FLOW_DIR)/scripts/clock_paths.tcl
-  set buffer_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
-  set buffer_step [ord::microns_to_dbu $::env(ECO_SLEW_BUFFER_STEP)]
-  set far_loads [dict create]
-  foreach pin [slew_pins] {
-    set split [string last / $pin]
-    set inst [$block findInst [db_name [string range $pin 0 [expr {$split - 1}]]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {[$iterm isInputSignal]} {
-      dict lappend far_loads [$iterm getNet] $iterm
-    }
-  }
-  set inserted 0
-  dict for {net loads} $far_loads {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    lassign [detour $driver_x $driver_y [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] path length
-    set count [expr {max(1, int(ceil(double($length) / $buffer_step)) - 1)}]
-    set feed $net
-    for {set stage 1} {$stage <= $count} {incr stage} {
-      lassign [along $path [expr {$stage * $length / ($count + 1)}]] x y
-      set buffer [odb::dbInst_create $block $buffer_master slew_buffer_$inserted]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set slew_net [odb::dbNet_create $block slew_net_$inserted]
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $slew_net
-      set feed $slew_net
-      incr inserted
-    }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-    puts [format "ECO: %s, %d loads %.1f um from %s, %d slew buffers" [$net getName] [llength $loads] \
-      [ord::dbu_to_microns $length] [[$driver getInst] getName] $count]
-  }
+  # on the previous top).
+  set inserted [llength [buffer_far_loads [slew_pins $slew_report] slew]]
   if {$inserted > 0} {
     read_parasitics
   }
   set_max_transition $library_limit [current_design]
-  puts "ECO: $inserted slew buffers inserted, [llength [slew_pins]] pins over the limit left"
+  puts "ECO: $inserted slew buffers inserted, [llength [slew_pins $slew_report]] pins over the limit left"
 }
 
 if {$mode eq "func" && [env_list ECO_SETUP_REPAIR] ne "0" && $setup_before < $::env(SETUP_SLACK_MARGIN_PS)} {

@@ -4,10 +4,13 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 # ROUTING OF THE ECO
 # The ECO sessions gave the nets that they changed new guides. The detailed router either routes
 # only those nets around the old wires, or every signal net again from its guides.
-load_stage 7_3_2_shift.odb
+set input $::env(ECO_ROUTE_INPUT)
+set result $::env(ECO_ROUTE_OUTPUT)
+load_stage $input
 setup_clocked_timing $::env(SDC_FUNC)
 setup_layers
-file delete -force $stage_dir/reports/7_3_eco_drc.rpt
+set drc_report $stage_dir/reports/[file rootname $result]_drc.rpt
+file delete -force $drc_report
 set block [ord::get_db_block]
 set unrouted {}
 foreach net [$block getNets] {
@@ -42,7 +45,7 @@ if {[llength $unrouted] > 0} {
   # again. It was seen on nets that the ECO had not touched.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $stage_dir/reports/7_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
       break
@@ -75,4 +78,4 @@ foreach net [$block getNets] {
 if {[llength $open_nets] > 0} {
   error "ECO: [llength $open_nets] signal nets left without wires: [lrange $open_nets 0 9]"
 }
-save_stage 7_3_eco.odb
+save_stage $result

@@ -30,24 +30,29 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The router's own figure, from the last routing pass
-set log $stage_dir/logs/7_2_droute.log
+# The router's own figures, from the last routing pass and its marker report. The ECO routes every
+# net again, and the slew pass after it only the nets that it buffered, or nothing.
+set passes [list 7_2_droute.log 7_route_drc.rpt]
 if {$::env(ROUTE_ECO) == 1} {
-  set log $stage_dir/logs/7_3_3_eco_route.log
+  lappend passes 7_3_3_eco_route.log [expr {[info exists ::env(ECO_ROUTED_SLEW_MARGIN)] ? "7_3_3_route_drc.rpt" : "7_3_eco_drc.rpt"}]
+  lappend passes 7_3_6_slew_route.log 7_3_eco_drc.rpt
 }
-set handle [open $log]
-set lengths [regexp -all -inline {Total wire length = (\d+) um} [read $handle]]
-close $handle
-if {[llength $lengths] == 0} {
-  utl::error FLW 4 "no wire length in $log"
+foreach {log report} $passes {
+  if {![file exists $stage_dir/logs/$log]} {
+    continue
+  }
+  set handle [open $stage_dir/logs/$log]
+  set lengths [regexp -all -inline {Total wire length = (\d+) um} [read $handle]]
+  close $handle
+  if {[llength $lengths] > 0} {
+    set wire_length [lindex $lengths end]
+    set drc_report $stage_dir/reports/$report
+  }
 }
-set wire_length [lindex $lengths end]
+if {![info exists wire_length]} {
+  utl::error FLW 4 "no wire length in the routing logs"
+}
 set markers 0
-set drc_report $stage_dir/reports/7_route_drc.rpt
-# After an ECO that routed again, its own report holds the markers that remain.
-if {$::env(ROUTE_ECO) == 1 && [file exists $stage_dir/reports/7_3_eco_drc.rpt]} {
-  set drc_report $stage_dir/reports/7_3_eco_drc.rpt
-}
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
   set markers [regexp -all -line {^\s*violation type} [read $handle]]
