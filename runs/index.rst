@@ -20,7 +20,8 @@ with its routed timing ECO) and :doc:`leaf-balance` (the top rebuilt from its
 tree with every clock leaf balanced and an ECO that keeps its guides) and
 :doc:`clock-legs` (the top rebuilt from its grid with its clock legs on M6
 and M7, its grid kept inside the banks' halo, slew buffers in the ECO and hold
-mended by threshold voltage).
+mended by threshold voltage) and :doc:`routed-slew` (the top rebuilt from its
+ECO with a slew pass on the routed wires).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -352,6 +353,15 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,258 with banks and partitions (56.8%)
+   * - :doc:`routed-slew`
+     - smc_top
+     - GDS, after the routed ECO, the slew pass and the threshold-voltage stage
+     - +14.7 (sign-off)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (router)
+     - 86,273 with banks and partitions (56.8%)
 
 .. toctree::
    :hidden:
@@ -371,3 +381,4 @@ area after the stage, macros excluded.
    empty-folder
    leaf-balance
    clock-legs
+   routed-slew

@@ -10,25 +10,17 @@ scheduler, the output mux and the APB registers.
 
 ![Top after routing: engines at the corners, expander on the west edge, banks around the strip](runs/smc_top_routed.png)
 
-The design is **not signed off**. The RTL is frozen (commit ba40153) and its
-coverage is in CI. Both partition types give **SIGNOFF PASS** in their own
-sign-off runs, drc included, rebuilt from an empty build folder (run record
-"Empty build folder"). The top was rebuilt from its power grid (run record
-"Clock legs on fixed layers") with its partition clock legs on M6 and M7, its
-core straps kept one rail pitch inside the banks' halo, slew buffers along
-long wires in its routed ECO, and a last stage that mends hold by threshold
-voltage without touching a wire. Setup and hold pass in both modes in the
-top's own reports, in its sign-off run and in flat timing across both levels,
-and flat insertion delay (584.6 ps) and skew (70.7 ps) now meet their limits.
-One item is open:
+The RTL is frozen (commit ba40153) and its coverage is in CI. Every level
+now gives **SIGNOFF PASS** in its own sign-off run: both partition types
+rebuilt from an empty build folder (run record "Empty build folder"), and the
+top rebuilt from its routed timing ECO with a slew pass on the routed wires
+(run record "Slew on the routed wires"). Flat timing across both levels, flat
+insertion delay and skew, the netlist bench, the scan flush and the four-state
+check pass on the same build, and `signoff/pending` is empty.
 
-- slew at the top, 5 pins up to 0.352 ns against 0.32 ns at SS, on nets that
-  the ECO's routing made slower after its slew step had passed them
-
-The top's sign-off run gives SIGNOFF OPEN with 29 groups passed, among them
-slack, IR drop (VSS 1.01%, VDD 1.17%), drc, LVS, routing, clocks and
-crossings. It stands open on slew alone, which stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off** yet. Sign-off takes one `make signoff` from
+a clean checkout that passes at every level, and that run (the release run
+below) has not been made.
 
 ## Targets
 
@@ -38,31 +30,32 @@ with its figure and cause.
 | Read latency, every bank | equal, at most 5 | 4 on every engine's register; 3 cycles pin to pin at all eight banks on the routed netlists | bench `+test=workload`, netlist bench |
 | Setup at SS, partitions routed | 0 ps | engine +38.9, expander +48.8 | empty build folder |
 | Hold at FF, partitions routed | 0 ps | engine +0.8, expander +1.8 (sign-off: +0.6 and +9.9) | empty build folder, sign-off |
-| Setup at SS, top routed | 0 ps | +12.9 (sign-off), +14.8 (own report) | clock legs, sign-off |
-| Hold at FF, top routed | 0 ps | +6.91 func and shift (sign-off), +6.9 (own reports) | clock legs, sign-off |
-| Flat setup and hold, both levels | 0 ps | setup +12.9 in the top, +65.1 across a boundary, +48.8 inside a partition (SS); hold +6.9 in the top, +3.0 across a boundary, +4.4 inside a partition (FF, both modes) | clock legs, `make flat` |
+| Setup at SS, top routed | 0 ps | +14.65 (sign-off), +17.4 (own report) | routed slew, sign-off |
+| Hold at FF, top routed | 0 ps | +5.75 func and shift (sign-off), +5.8 func and +7.6 shift (own reports) | routed slew, sign-off |
+| Flat setup and hold, both levels | 0 ps | setup +14.7 in the top, +55.9 across a boundary, +48.8 inside a partition (SS); hold +5.8 in the top, +7.3 across a boundary, +4.4 inside a partition (FF, both modes) | routed slew, `make flat` |
 | Partition insertion delay at SS | equal for both types | engine 312.1, expander 309.0 | partition rebuild |
-| Insertion delay, flat, at SS | 595 ps | 584.6 at engine 1's register file; top sinks at most 571.4 (TT 460.2, FF 389.8) | clock legs, `make flat` |
-| Skew over all sinks, flat, at SS | 100 ps | 70.7 (TT 64.8, FF 59.2) | clock legs, `make flat` |
-| Clock slew at TT | 60 ps | every level passes sign-off | empty build folder and clock legs, sign-off |
-| Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | clock legs, sign-off |
-| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.7% (routed) | empty build folder, clock legs |
+| Insertion delay, flat, at SS | 595 ps | 584.7 at engine 1's register file; top sinks at most 576.8 (TT 460.2, FF 389.8) | routed slew, `make flat` |
+| Skew over all sinks, flat, at SS | 100 ps | 68.8 (TT 62.7, FF 56.9) | routed slew, `make flat` |
+| Clock slew at TT | 60 ps | every level passes sign-off | empty build folder and routed slew, sign-off |
+| Slew at SS, TT and FF | 0.32 ns | every level passes sign-off; top at most 0.279 ns at SS | empty build folder and routed slew, sign-off |
+| Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | routed slew, sign-off |
+| SLVT share | at most 35% | engine 15.6%, expander 10.7%, top 5.7% (routed) | empty build folder, routed slew |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
 | Static IR drop, partitions | 0.3% | engine 0.27% and 0.26%, expander 0.24% and 0.27% (VDD and VSS) | partition rebuild, sign-off |
-| Static IR drop, top | 1.7% | VSS 1.01%, VDD 1.17% | clock legs, sign-off |
-| DRC of the top's GDS | no class beyond a stock block's | passes | clock legs, sign-off |
+| Static IR drop, top | 1.7% | VSS 1.01%, VDD 1.17% | routed slew, sign-off |
+| DRC of the top's GDS | no class beyond a stock block's | passes | routed slew, sign-off |
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/18, engine 29/20, expander 30/19 | top rebuild, CI |
 
-Figures come from the runs in [runs/](runs/index.rst): the clock legs
-record (the top rebuilt from its grid with the flow of commit 559de9d,
+Figures come from the runs in [runs/](runs/index.rst): the routed slew
+record (the top rebuilt from its routed ECO with the flow of commit 5711f75,
 signed off, and its `make flat`), the empty build folder record (both
 partitions built from an empty build folder at commit da7314f and signed off),
 the partition rebuild record at commit 02001fb, RTL freeze at ba40153 and the
 trial netlist at f277476. The netlist bench, scan flush and four-state check
-ran on the routed netlists of the clock legs record. Sizes synthesized at
+ran on the routed netlists of the routed slew record. Sizes synthesized at
 RTL freeze are the planned sizes from then on (see the specification, section
 "Sizes").
 
@@ -71,8 +64,8 @@ RTL freeze are the planned sizes from then on (see the specification, section
 Not released. The release needs one `make signoff` and one `make handoff`
 from a clean clone with an empty build folder, at the release commit, and a
 record of that run. `make handoff` has been run on the routed databases of
-the clock legs record (27 files, 721.0 MB, every view written, manifest at
-commit 7dd2e65), and the full clean run has not been made.
+the routed slew record (27 files, 721.1 MB, every view written, manifest at
+commit 5711f75), and the full clean run has not been made.
 
 ## Layout of the repository
 
