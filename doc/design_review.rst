@@ -216,8 +216,8 @@ Clock structure review
 The clock budget and structure in the specification (section "Clock tree")
 were reviewed against the requirements alone, by working cases through the
 budget at SS, TT and FF. The table keeps the findings. Status is from the
-routed top of the run record "Clock legs on fixed layers" and its
-``make flat`` run.
+routed top of the run record "Slew on the routed wires" and its
+``make flat`` run, except where a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +237,8 @@ routed top of the run record "Clock legs on fixed layers" and its
      - None yet. Aiming the root delay at the partitions' median sink would
        take about 15 ps off the latest top sink.
      - ``make flat`` (insertion at every sink, SS)
-     - met: latest sink 584.6 ps at SS, engine 1's register file; the
-       top's own sinks at most 571.4 ps (run record "Clock legs on fixed
-       layers")
+     - met: latest sink 584.7 ps at SS, engine 1's register file; the
+       top's own sinks at most 576.8 ps
    * - CR-2
      - A partition gets a delay buffer at its pin only when it is a whole
        stage (20 to 25 ps) early, so up to 19 ps stays. With the expander's
@@ -248,7 +247,7 @@ routed top of the run record "Clock legs on fixed layers" and its
      - None yet. Finer delay cells at the partition pins, or a smaller
        spread inside the expander, which needs the partition rebuilt.
      - ``make flat`` (skew over every sink, SS and FF)
-     - met: skew 70.7 ps at SS, 64.8 ps at TT, 59.2 ps at FF, with the
+     - met: skew 68.8 ps at SS, 62.7 ps at TT, 56.9 ps at FF, with the
        expander's delay buffer a whole stage
    * - CR-3
      - Nothing measures or trims the partition legs after routing. A leg
@@ -262,7 +261,7 @@ routed top of the run record "Clock legs on fixed layers" and its
      - ``make flat`` (clock groups per partition)
      - closed: the four engine pin buffers within 0.8 ps of each other once
        routed (260.0 to 260.6 ps at SS), where the north ones had come 15 to
-       22 ps late
+       22 ps late (run record "Clock legs on fixed layers")
    * - CR-4
      - Only ungated leaves and bank buffers are balanced about the median.
        A gated group whose detour routes 42 ps longer arrives at 599 ps.
@@ -271,8 +270,8 @@ routed top of the run record "Clock legs on fixed layers" and its
        balanced again after routing.
      - ``make flat`` (every sink)
      - closed in the tree stage: gated leaves and the ends of the long
-       register feeds are balanced with the rest; top sinks at 513.9 to
-       571.4 ps at SS once routed
+       register feeds are balanced with the rest; top sinks at 515.9 to
+       576.8 ps at SS once routed
    * - CR-5
      - The plan does not say whether the limits apply with the 5% late
        derate. With it the latest top leaf moves from 582 to 611 ps.
@@ -281,7 +280,7 @@ routed top of the run record "Clock legs on fixed layers" and its
        SS with the 5% late derate on every clock cell and wire, which is the
        stricter reading.
      - ``make flat``
-     - 584.6 ps and 70.7 ps with the derate
+     - 584.7 ps and 68.8 ps with the derate
    * - CR-6
      - Port budgets count both sides from a mean arrival, so up to 89 ps of
        skew and 51 ps of OCV between a late top leaf and an early expander
@@ -291,7 +290,7 @@ routed top of the run record "Clock legs on fixed layers" and its
        own arrivals. The top's port budgets count from the mean over the
        top's own registers, as in sign-off.
      - ``make flat`` (across a boundary)
-     - setup +65.1 ps at SS, hold at FF +6.9 ps (func) and +3.0 ps (shift)
+     - setup +55.9 ps at SS, hold at FF +9.3 ps (func) and +7.3 ps (shift)
        across a boundary
    * - CR-7
      - The top's sinks reach the partitions' through cell delay alone, so
@@ -300,8 +299,8 @@ routed top of the run record "Clock legs on fixed layers" and its
      - Likely to miss
      - Flat insertion, skew and hold are reported at FF.
      - ``make flat`` at FF
-     - top mean 360.9 ps against engines 375.6 to 376.2 ps (means), skew
-       59.2 ps, hold across a boundary +3.0 ps
+     - top mean 363.8 ps against engines 375.6 to 376.2 ps (means), skew
+       56.9 ps, hold across a boundary +7.3 ps
    * - CR-8
      - The bank buffer is fed next to the nearest ungated leaf, but the
        registers that write the bank sit behind a clock gate, so the two
@@ -310,9 +309,9 @@ routed top of the run record "Clock legs on fixed layers" and its
      - None in the structure. Hold at the banks' pins is repaired after
        the tree and at global route.
      - Sign-off ``slack`` (hold at FF); ``make flat``
-     - no miss at FF: the top's worst hold is +6.9 ps, on a crossbar scan
-       link after the threshold-voltage stage (was -19.4 ps on 124 bank
-       pins)
+     - no miss at FF: the top's worst hold is +5.75 ps at sign-off, after
+       the threshold-voltage stage took a crossbar scan link from -4.9 ps
+       (was -19.4 ps on 124 bank pins)
    * - CR-9
      - The wide rule covers M4 to M7 and the clock layers M5 to M7, but the
        estimates count minimum-width M5, so the wide trunk routes about
