@@ -70,6 +70,9 @@ $(LIB_CACHE)/%.lib: | $(LIB_CACHE)
 	@if [ -f $(LIB_DIR)/$*.lib.gz ]; then gzip -dc $(LIB_DIR)/$*.lib.gz > $@.tmp; else cp $(LIB_DIR)/$*.lib $@.tmp; fi
 	@mv $@.tmp $@
 
+.PHONY: platform
+platform: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(SS_FLOP_LIB)
+
 # PARTITION VIEWS
 # The top reads each partition's abstract and timing models, rebuilt first.
 ifeq ($(LEVEL),smc_top)

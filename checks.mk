@@ -135,24 +135,38 @@ flat-fault-reference:
 # FULL SIGN-OFF
 # Every level from the committed sources to GDS, then the command at every level and the project's own
 # checks on the routed databases. Hours long, so it stays out of CI. It goes on past a failing check and
-# fails at the end.
+# fails at the end. The partitions are built side by side, their sign-off runs beside the top's flow and
+# the own checks beside the top's sign-off. Thread counts stay those of the stages, so results repeat.
 SIGNOFF_OUT = build/signoff
+TOP_SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff:
-	$(MAKE) route gds views image-routed LEVEL=smc_engine
-	$(MAKE) route gds views image-routed LEVEL=smc_expander
-	$(MAKE) route gds image-routed LEVEL=smc_top
 	@mkdir -p $(SIGNOFF_OUT)
+	$(SUBMAKE) platform
 	status=0; \
-	for level in smc_engine smc_expander smc_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	flows=; \
+	for level in $(PARTITIONS); do \
+	  $(SUBMAKE) route gds views image-routed LEVEL=$$level > $(SIGNOFF_OUT)/flow_$$level.log 2>&1 & flows="$$flows $$!"; \
 	done; \
-	for level in smc_engine smc_expander smc_top; do \
+	for pid in $$flows; do wait $$pid || status=1; done; \
+	tail -n 3 $(SIGNOFF_OUT)/flow_*.log; \
+	test $$status -eq 0 || exit 1; \
+	$(SUBMAKE) route gds image-routed LEVEL=smc_top > $(SIGNOFF_OUT)/flow_smc_top.log 2>&1 & top=$$!; \
+	runs=; \
+	for level in $(PARTITIONS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	wait $$top || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/flow_smc_top.log; \
+	if [ $$status -ne 0 ]; then for pid in $$runs; do wait $$pid; done; exit 1; fi; \
+	signoff run signoff/smc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smc_top > $(SIGNOFF_OUT)/smc_top.log 2>&1 & runs="$$runs $$!"; \
+	for level in $(LEVELS); do \
 	  openroad -python -no_splash -exit scripts/check_floorplan.py $$level --odb build/flow/$$level/final.odb || status=1; \
 	done; \
 	$(MAKE) flat flat-fault-spef flat-fault-slack flat-fault-reference || status=1; \
 	$(MAKE) netlist-bench || status=1; \
-	$(MAKE) scan-flush LEVEL=smc_top || status=1; \
+	$(SUBMAKE) scan-flush LEVEL=smc_top || status=1; \
 	$(MAKE) four-state NETLIST="build/flow/smc_top/final.v build/flow/smc_engine/final.v build/flow/smc_expander/final.v" || status=1; \
+	for pid in $$runs; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 1 $(SIGNOFF_OUT)/$$level.log; done; \
 	exit $$status
