@@ -132,6 +132,19 @@ flat-fault-reference:
 	status=$$?; tail -n 5 $(FLAT_FAULT_OUT)/reference.log; \
 	test $$status -ne 0 && grep -q '^FAIL port budgets count from u_engine0/' $(FLAT_FAULT_OUT)/reference.log
 
+# PORT SLACK
+# Worst slack at each port group of the routed top, one mode and corner a session, for the integration notes.
+PORT_SLACK_OUT = $(CHECKS)/port_slack
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(PORT_SLACK_OUT)
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    $(SUBMAKE) run LEVEL=smc_top REPORT_MODE=$$mode REPORT_CORNER=$$corner PORT_SLACK_OUT=$(abspath $(PORT_SLACK_OUT)) \
+	      COMMAND="openroad -no_init -no_splash -threads 4 -exit -log $(abspath $(PORT_SLACK_OUT))/$${mode}_$$corner.log scripts/port_slack.tcl" || exit 1; \
+	  done; \
+	done
+
 # FULL SIGN-OFF
 # Every level from the committed sources to GDS, then the command at every level and the project's own
 # checks on the routed databases. Hours long, so it stays out of CI. It goes on past a failing check and

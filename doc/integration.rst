@@ -9,10 +9,9 @@ transmit steering memory at the east edge. The three instances share nothing
 inside, so each needs its own clock connection, resets, APB select, scan ports
 and bumps.
 
-Figures in this chapter are from the routed top of the run record "Clock
-structure" and its sign-off run, which rebuilt the top from its clock tree on
-with the outline, pins, grid and chains unchanged. Tables that still carry
-figures of the earlier run "Top rebuild" name it.
+Figures in this chapter are from the release run (run record "Release 1.0"),
+which built every level from an empty build folder at commit 183fb67 and
+signed each of them off.
 
 Outline
 -------
@@ -107,7 +106,7 @@ hang on the same clock spine as this block. The chip's spine must therefore
 clock those flops at the same time as our port registers. Counted from the
 edge at our ``clk`` or ``pclk`` pin, the sign-off run measured:
 
-.. list-table:: Port register arrival after the clock pin in functional mode (sign-off run of "Clock structure")
+.. list-table:: Port register arrival after the clock pin in functional mode (sign-off run of the release)
    :header-rows: 1
    :widths: 14 14 10 16 22 24
 
@@ -120,43 +119,43 @@ edge at our ``clk`` or ``pclk`` pin, the sign-off run measured:
    * - ``clk``
      - 173
      - SS
-     - 482.1
-     - 37.0 (``u_input.rpt_data[34]``, late)
+     - 516.0
+     - 25.0 (``u_input.credits[2]``, early)
      - 47.05, 5% of the period
    * - ``clk``
      - 173
      - TT
-     - 370.8
-     - 32.8
+     - 401.0
+     - 15.3 (``u_output.g_queue[1].read_ptr[3]``, late)
      - 47.05
    * - ``clk``
      - 173
      - FF
-     - 310.2
-     - 32.0
+     - 338.6
+     - 16.9 (the same register, late)
      - 47.05
    * - ``pclk``
      - 56
      - SS
-     - 234.5
-     - 3.5
+     - 247.3
+     - 15.7 (``u_regs.error[0]``, early)
      - 200, 5% of the period
    * - ``pclk``
      - 56
      - TT
-     - 189.4
-     - 3.4
+     - 201.2
+     - 14.6
      - 200
    * - ``pclk``
      - 56
      - FF
-     - 166.0
-     - 3.2
+     - 176.8
+     - 13.9
      - 200
 
 The insertion window for the MAC's and the steering memory's interface flops
 is therefore the mean above, within the same 5% of the period that we hold our
-own port registers to (435.1 to 529.2 ps after the ``clk`` pin at SS). Our
+own port registers to (469.0 to 563.1 ps after the ``clk`` pin at SS). Our
 budgets assume that the neighbours' flops sit exactly at the mean. A
 neighbour's flop that is clocked d later than the mean leaves d less setup
 time for the data that it sends us and needs d more hold time on the data that
@@ -165,8 +164,9 @@ and hold on the data that it sends us.
 
 The specification caps the insertion delay from our ``clk`` pin at 595 ps to
 every flop and SRAM clock pin, with at most 100 ps of skew, measured flat. The
-flat run of "Clock structure" gives 579.8 ps at the latest sink (engine 0's
-register file) and 99.9 ps of skew at SS, and 388.7 ps and 84.3 ps at FF.
+flat run of the release gives 584.7 ps at the latest sink (engine 1's register
+file) and 68.8 ps of skew at SS, 460.2 ps and 62.7 ps at TT, and 389.8 ps and
+56.9 ps at FF.
 
 Port budgets
 ------------
@@ -225,9 +225,11 @@ included, has 40% of the shift period (4.0 ns) outside. In functional mode the
 scan ports carry no data and are bounded by one core period only. ``scan_en`` and
 ``scan_mode`` are constants in both modes and are not timed.
 
-Our side of each budget, as the sign-off run of "Top rebuild" timed it:
+Our side of each budget, as ``make port-slack`` reports it on the routed top
+of the release run (extracted parasitics, 5% derates, setup at SS and hold at
+FF). Sign-off's own slack checks pass on the same database.
 
-.. list-table:: Worst slack inside the block at the ports (sign-off run of "Top rebuild")
+.. list-table:: Worst slack inside the block at the ports (release run, ``make port-slack``)
    :header-rows: 1
    :widths: 40 8 18 18 16
 
@@ -238,47 +240,48 @@ Our side of each budget, as the sign-off run of "Top rebuild" timed it:
      - Mode
    * - ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``
      - in
-     - -13.3
-     - +40.5
+     - +34.6
+     - +21.9
      - func
    * - ``rpt_tready``
      - out
-     - +401.0
-     - +62.3
+     - +414.3
+     - +55.6
      - func
    * - ``prec_tdata``, ``prec_tvalid``, ``prec_tlast``, ``prec_tuser``
      - out
-     - +167.6
-     - +80.4
+     - +195.1
+     - +78.7
      - func
    * - ``prec_tready``
      - in
-     - +30.7
-     - +27.1
+     - +17.4
+     - +18.3
      - func
    * - ``apb_*`` inputs
      - in
-     - +1,051.3
-     - +51.8
+     - +1,018.9
+     - +24.7
      - func
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
      - out
-     - +1,859.8
-     - +43.9
+     - +1,855.7
+     - +48.7
      - func
    * - ``scan_in``
      - in
-     - +5,412.7
-     - +5.5
+     - +5,370.3
+     - +11.1
      - shift
    * - ``scan_out``
      - out
-     - +5,332.7
-     - +133.4
+     - +5,352.1
+     - +109.1
      - shift
 
-The miss at ``rpt_tvalid`` (into ``u_input.credits[3]``) is one of the open
-setup items of that sign-off run.
+The report input's worst setup path runs from ``rpt_tvalid`` into the credit
+counter of ``u_input``, and ``prec_tready``'s into the output queue's read
+pointer.
 
 Supplies
 --------
@@ -310,7 +313,7 @@ the top and 0.3% inside each partition, against a 2% limit per rail. The
 sign-off runs judge it at the typical corner (0.7 V) with the power of the
 workload below.
 
-.. list-table:: Static IR drop (sign-off runs of "Top rebuild")
+.. list-table:: Static IR drop (sign-off runs of the release)
    :header-rows: 1
    :widths: 22 14 16 16 32
 
@@ -322,9 +325,8 @@ workload below.
    * - ``smc_top``
      - 1.7%
      - 1.17% (8.19 mV)
-     - 1.73% (12.10 mV), over its share
-     - VDD at ``u_engine1``, VSS beside the clock root buffers at the south
-       edge
+     - 1.01% (7.10 mV)
+     - VDD at ``u_engine1``, VSS at ``u_engine2``
    * - ``smc_engine``
      - 0.3%
      - 0.27% (1.87 mV)
@@ -336,19 +338,20 @@ workload below.
      - 0.26% (1.84 mV)
      - register file ``u_rbuf1``
 
-The two levels together reach 1.99% (on ``VSS``) at worst, within the 2% limit
-but with the top over its own share. With a
+The two levels together reach 1.44% (on ``VDD``, the top's worst point lying
+over an engine) at worst, within the 2% limit, and each level is within its
+share. With a
 sparser bump map than the one above, the top's share must be checked again
 with the chip's bump positions (``flow/scripts/bump_sources.py`` writes the
 sources from the database).
 
-Power at the workload is from the sign-off run of "Top rebuild": the
+Power at the workload is from the sign-off run of the release: the
 ``+test=workload`` bench run (back-to-back soundings of 256 tones, 768 tones in
 382 us) gives the activity, timed at the typical corner (0.7 V, 25 C) with
 extracted parasitics. Glitches are not counted, and the macros have typical
 views only, so the figure is an estimate.
 
-.. list-table:: Power at the workload, one instance (sign-off run of "Top rebuild")
+.. list-table:: Power at the workload, one instance (sign-off run of the release)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -369,11 +372,10 @@ views only, so the figure is an estimate.
      - 4.8
      -
    * - Total
-     - 245.6
+     - 245.7
      - 351 mA per rail at 0.7 V
 
-The sign-off run of "Clock structure" gives 245.0 mW for the whole block at
-the same workload. Three instances draw about 737 mW, 1.05 A per rail. Spread evenly, one
+Three instances draw about 737 mW, 1.05 A per rail. Spread evenly, one
 instance's current is about 6.3 mA per bump and rail.
 
 Resets
@@ -459,7 +461,7 @@ There are 25 chains, each with a top pin pair of its own, shifted at 100 MHz
 The kit's scan flop has only an inverting output, so a chain of odd length
 returns its input inverted.
 
-.. list-table:: Chains (routed databases of "Top rebuild")
+.. list-table:: Chains (routed databases of the release run)
    :header-rows: 1
    :widths: 22 16 12 16 14
 
@@ -469,19 +471,14 @@ returns its input inverted.
      - Flops per chain
      - Inverted
    * - ``smc_top``
-     - 0, 1
-     - ``clk``
-     - 1,155
-     - yes
-   * - ``smc_top``
-     - 2
-     - ``clk``
-     - 1,156
-     - no
-   * - ``smc_top``
-     - 3
+     - 0, 3
      - ``clk``
      - 1,154
+     - no
+   * - ``smc_top``
+     - 1, 2
+     - ``clk``
+     - 1,156
      - no
    * - ``smc_top``
      - 4
@@ -510,8 +507,8 @@ returns its input inverted.
      - no
 
 The block holds 34,330 scan flops. The longest chain takes 1,737 shift cycles
-(17.4 us). ``make scan-flush`` passed on all 25 chains of the routed top in
-"Top rebuild" (3,490 cycles at 10 ns). The constraints cover the functional
+(17.4 us). ``make scan-flush`` passed on all 25 chains of the routed top in the
+release run (3,490 cycles at 10 ns). The constraints cover the functional
 and the shift mode. Capture has no constraint file of its own.
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.

@@ -21,7 +21,9 @@ tree with every clock leaf balanced and an ECO that keeps its guides) and
 :doc:`clock-legs` (the top rebuilt from its grid with its clock legs on M6
 and M7, its grid kept inside the banks' halo, slew buffers in the ECO and hold
 mended by threshold voltage) and :doc:`routed-slew` (the top rebuilt from its
-ECO with a slew pass on the routed wires).
+ECO with a slew pass on the routed wires) and :doc:`release-1.0` (every level
+built from a clean clone with an empty build folder and signed off, the
+release run).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -362,6 +364,33 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,273 with banks and partitions (56.8%)
+   * - :doc:`release-1.0`
+     - smc_engine
+     - GDS and views, signed off
+     - +38.9
+     - 0
+     - +0.6 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 6,167.5 (53.4%)
+   * - :doc:`release-1.0`
+     - smc_expander
+     - GDS and views, signed off
+     - +48.8
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 5,857.7 (51.2%)
+   * - :doc:`release-1.0`
+     - smc_top
+     - GDS, signed off
+     - +14.7 (sign-off)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (router)
+     - 86,273 with banks and partitions (56.8%)
 
 .. toctree::
    :hidden:
@@ -382,3 +411,4 @@ area after the stage, macros excluded.
    leaf-balance
    clock-legs
    routed-slew
+   release-1.0

@@ -10,19 +10,20 @@ scheduler, the output mux and the APB registers.
 
 ![Top after routing: engines at the corners, expander on the west edge, banks around the strip](runs/smc_top_routed.png)
 
-The RTL is frozen (commit ba40153) and its coverage is in CI. Every level
-now gives **SIGNOFF PASS** in its own sign-off run: both partition types
-rebuilt from an empty build folder (run record "Empty build folder"), and the
-top rebuilt from its routed timing ECO with a slew pass on the routed wires
-(run record "Slew on the routed wires"). Flat timing across both levels, flat
-insertion delay and skew, the netlist bench, the scan flush and the four-state
-check pass on the same build, and `signoff/pending` is empty.
-
-The design is **not signed off** yet. Sign-off takes one `make signoff` from
-a clean checkout that passes at every level, and that run (the release run
-below) has not been made.
+The RTL is frozen (commit ba40153) and its coverage is in CI. The design is
+**signed off** at release 1.0 (commit 183fb67, tag `v1.0`): one `make
+signoff` from a clean clone with an empty build folder gave **SIGNOFF PASS**
+at every level, and flat timing across both levels, flat insertion delay and
+skew, the floorplan check, the netlist bench, the scan flush and the
+four-state check passed on the same build (run record "Release 1.0").
+`signoff/pending` is empty.
 
 ## Targets
+
+The release run at 183fb67 measured every figure below again and gave the
+same values, except the partitions' insertion delay, the channel width and the
+outline, which it did not read out (its floorplan check passed). The last
+column names the run that first gave each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,7 +50,9 @@ below) has not been made.
 | Coverage, lines and branches | 90% | top 99.7% and 97.4%, engine 99.9% and 98.6%, expander 99.1% and 92.4% | RTL freeze |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29/18, engine 29/20, expander 30/19 | top rebuild, CI |
 
-Figures come from the runs in [runs/](runs/index.rst): the routed slew
+Figures come from the runs in [runs/](runs/index.rst): the release record
+(every level built from an empty build folder at commit 183fb67 and signed
+off, with every own check), the routed slew
 record (the top rebuilt from its routed ECO with the flow of commit 5711f75,
 signed off, and its `make flat`), the empty build folder record (both
 partitions built from an empty build folder at commit da7314f and signed off),
@@ -61,11 +64,15 @@ RTL freeze are the planned sizes from then on (see the specification, section
 
 ## Release 1.0
 
-Not released. The release needs one `make signoff` and one `make handoff`
-from a clean clone with an empty build folder, at the release commit, and a
-record of that run. `make handoff` has been run on the routed databases of
-the routed slew record (27 files, 721.1 MB, every view written, manifest at
-commit 5711f75), and the full clean run has not been made.
+Released at commit 183fb67, tagged `v1.0`, and signed off. From a clean
+clone with an empty build folder, `make signoff` took 4 h 31 min and passed
+(SIGNOFF PASS at `smc_engine`, `smc_expander` and `smc_top`, every own check
+passed), and `make handoff` wrote the 27 hand-off views (721.1 MB, manifest
+at 183fb67 with a clean tree). The lock group was not applicable in the
+clone, which has no locked copy of the limits beside it, and passed at every
+level when run on its own in the working checkout of the same commit. Power
+at the workload is 245.7 mW at TT. The run record "Release 1.0" lists what it
+did not check.
 
 ## Layout of the repository
 
@@ -77,7 +84,7 @@ commit 5711f75), and the full clean run has not been made.
 | `tests/cases/` | Generated vectors and the planted bad inputs of our checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD and Yosys stages, OpenDB scripts, settings by level |
-| `scripts/` | Floorplan check, four-state check, scan flush, flat timing, netlist bench |
+| `scripts/` | Floorplan check, four-state check, scan flush, flat timing, netlist bench, port slack report |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, unit chapters, integration notes, partition budgets, design review |
 | `runs/` | Run table, run records, layout pictures |
@@ -116,8 +123,12 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
   `build/handoff`, with a manifest. It never rebuilds a database.
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs
   `signoff` at every level, the floorplan check, flat timing, the scan flush,
-  the four-state check and the netlist bench on the routed netlists. It takes
-  hours and stays out of CI.
+  the four-state check and the netlist bench on the routed netlists. The two
+  partitions are built side by side, their sign-off runs beside the top's
+  flow, and the own checks beside the top's sign-off. It takes about four
+  and a half hours and stays out of CI.
+- `make port-slack` reports the worst setup and hold slack at each port group
+  of the routed top, in both modes at SS and FF, for the integration notes.
 
 Where a check is not met, `signoff/pending` holds its row with the figure and
 the cause. Rows for the project's own checks have keys without a colon.
