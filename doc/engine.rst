@@ -63,9 +63,10 @@ Conventions that make the result unique:
   values first, then rotates the real parts and the imaginary parts by the same
   real angle. The upper result of the head is real, the lower is written as an
   exact zero.
-* Both columns of W carry the phase of b, which the steering rotation leaves on
-  them. The model defines this phase, and the floating-point version gives the same
-  vectors to within the fixed-point error.
+* The steering rotation turns rows 6 and 7 of Q^H by -arg b and -arg d, and then
+  by the real angle phi. The W that results is given in :doc:`interface`
+  (Precoder output), and the floating-point version gives the same vectors to
+  within the fixed-point error.
 * Beat i of client c carries W[i, 0] in bits 31:0 and W[i, 1] in bits 63:32, where
   column s of W is the conjugate of row 6 + s of the final Q^H.
 

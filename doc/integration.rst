@@ -398,8 +398,10 @@ The chip must observe these rules:
 - At power-up, assert both pins together. Only a reset of both domains returns
   everything to its reset value (the report framing flag and the error and
   clear toggles of the crossings are cleared only then).
-- The pins may be released in any order and at any time. The block leaves
-  reset on its own edges, as in the table below.
+- Pins that are low together at any moment reset both domains.
+- Neither pin may fall within 4 ``pclk`` cycles after the other rises. Apart
+  from that the pins may be released in any order, and the block leaves reset
+  on its own edges, as in the table below.
 - After power-up, software waits until ``STATUS[0]`` reads 0, writes
   ``TONES`` and then sets ``CTRL.ENABLE``. A ``CTRL`` write of 1 while the
   core is in reset is refused with ``apb_pslverr``. A core reset alone leaves
@@ -421,8 +423,8 @@ The chip must observe these rules:
    * - ``rst_n`` rises: partitions out of reset
      - ``clk``
      - fifth
-   * - ``rst_n`` rises: top's core logic out of reset, ``rpt_tready`` can
-       rise at the next edge
+   * - ``rst_n`` rises: top's core logic out of reset, ``rpt_tready``
+       rises at the next edge
      - ``clk``
      - seventh
    * - ``rst_n`` rises: ``STATUS[0]`` cleared

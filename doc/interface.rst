@@ -128,9 +128,9 @@ enters one.
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
-     - shift
+     -
      - south
-     - 40% of the shift period, 0 in ``func``
+     - constant in each mode (1 in ``shift``, 0 in ``func``), not timed
    * - ``scan_in``
      - in
      - 25
@@ -242,10 +242,12 @@ Soundings
 
 Reports are grouped into soundings by their token.
 
-- The first header taken while no sounding is open, and while ``CTRL.ENABLE``
-  is 1, opens a sounding with that token. The sounding samples ``TONES`` as
-  its tone count N at that moment. A header that would open a sounding while
-  ``CTRL.ENABLE`` is 0 waits in the report buffer until it is 1.
+- The first header that the parser reads while no sounding is open and
+  ``CTRL.ENABLE`` is 1 opens a sounding with that token, and the tone count N
+  is sampled from ``TONES`` then. This can be long after the port took the
+  header, since up to 128 beats wait in the report buffer ahead of it. A
+  header that would open a sounding while ``CTRL.ENABLE`` is 0 is held by the
+  parser until it is 1, and the report buffer takes up to 128 beats behind it.
 - Clients are expected in increasing order. A report for client c closes every
   lower client that has not yet arrived as missing (CLIENT_MISSING, its tones
   filled).
@@ -269,9 +271,10 @@ of the error rules are in :doc:`expander`. None of these cases stalls the
 block.
 
 A write to ``TONES`` or ``CTRL`` reaches the report parser within 8 ``clk``
-cycles. A sounding whose first header is taken at least 8 ``clk`` cycles after
-the write completed sees the new value. To avoid a race, write ``TONES`` only
-while no sounding is open.
+cycles. A sounding whose opening header the parser reads at least 8 ``clk``
+cycles after the write completed sees the new value. To avoid a race, write
+``TONES`` only once ``STATUS[31:16]`` has counted every sounding whose reports
+were sent, and before the first report of the next sounding is sent.
 
 Precoder output
 ---------------
@@ -294,6 +297,19 @@ Precoder output
      - tone index t, on every beat of the tone
    * - ``prec_tlast``
      - high on beat 31
+
+Client c's precoder W is 8x2, one row per antenna. Let v0 and v1 be the two
+columns of the client's V, n0 the unit projection of v0 onto the null space of
+the other three clients' V, and n1 the unit vector of that null space that is
+orthogonal to n0. Then::
+
+  W = [n0 e^(j arg b), n1 e^(j arg d)] [[cos phi, -sin phi], [sin phi, cos phi]]
+
+  b = n0^H v1,  d = n1^H v1,  a = n0^H v0 (real)
+  phi = (atan2(|b|, a - |d|) + atan2(-|b|, a + |d|)) / 2
+
+Column 0 carries the larger singular value. The words at ``prec_tdata`` equal
+this W to within the engine's fixed-point error.
 
 Tones leave in tone order within a sounding, and soundings in order. Once
 ``prec_tvalid`` is high the beat and its sideband stay unchanged until it is
@@ -340,8 +356,8 @@ addresses return 0.
      - RO
      - 0x00000000
      - [0] core in reset, [1] busy (any engine, the expander, the scheduler or
-       the output mux), [31:16] soundings completed since the core reset,
-       wrapping
+       the output mux), [31:16] soundings whose V has been completely written
+       since the core reset, wrapping. Their precoders leave later.
    * - 0x010
      - ERROR
      - RW1C
@@ -446,7 +462,7 @@ Core reset, ``rst_n``:
   taken and discarded after the reset.
 - The partitions' ``rst_n`` inputs rise at the fifth ``clk`` edge after
   ``rst_n`` rises, and the top's core logic leaves reset at the seventh.
-  ``rpt_tready`` can rise at the next edge.
+  ``rpt_tready`` rises at the next edge.
 - ``STATUS[0]`` is set at the second ``pclk`` edge after ``rst_n`` falls and
   cleared at the fourth ``pclk`` edge after it rises. The ``CTRL`` check uses
   the same flag, sampled at the edge that ends the setup phase, so a ``CTRL``
@@ -787,5 +803,6 @@ Order of tones at the output
    goes in tone order.
 
 Order of the APB and core clocks
-   Free. ``pclk`` and ``clk`` may have any phase relation. All crossings are
-   synchronized, and only the latencies given above depend on the phase.
+   Free. ``pclk`` and ``clk`` may have any phase relation, and ``pclk`` may
+   also be slower than 4.0 ns. All crossings are synchronized, and only the
+   latencies given above depend on the phase.

@@ -309,7 +309,12 @@ assertion and release both happen on a clock edge for every user.
 All other flops have a synchronous reset, because the kit's scan flop has no
 reset pin. ``rst_n`` is also synchronized into ``pclk`` (the core-in-reset flag
 behind ``STATUS[0]`` and the ``CTRL`` check), and ``presetn`` into ``clk``, so
-that each side can tell a reset of both domains from a reset of one.
+that each side can tell a reset of both domains from a reset of one. Each side
+judges this from its own synchronized copies of the two pins, which stay low
+for about four edges after a pin rises. A reset of one domain that starts
+within that time after the other domain's reset ended can therefore be taken
+as a reset of both, so the chip keeps the spacing given in :doc:`integration`
+(section Resets).
 Partitions receive the core reset as an ordinary synchronous input
 (``rst_n``), driven by a top flop and registered again at the partition's
 boundary. The top's own core logic leaves reset two cycles after the
@@ -320,7 +325,7 @@ A core reset alone:
 - drops every report, column, tone and precoder in flight and returns the
   expander, the scheduler, the engines and the output mux to idle,
 - holds ``rpt_tready`` and ``prec_tvalid`` low,
-- resets the completed-sounding count and the latency figures,
+- resets the sounding count (``STATUS[31:16]``) and the latency figures,
 - leaves every APB register as it was, and refuses a ``CTRL.ENABLE`` write of
   1 with ``apb_pslverr``,
 - leaves the report framing known: if the reset cut a report, the rest of that

@@ -302,7 +302,7 @@ during an APB reset and the first cycle after it. Read data and
    * - 0x00C
      - STATUS
      - RO
-     - [0] core in reset, [1] busy, [31:16] soundings completed
+     - [0] core in reset, [1] busy, [31:16] soundings whose V is written
    * - 0x010
      - ERROR
      - RW1C
@@ -365,7 +365,7 @@ Crossings
    * - Busy
      - ``clk`` to ``pclk``
      - Register in ``clk``, two-flop synchronizer
-   * - Soundings completed, latency figures
+   * - Sounding count, latency figures
      - ``clk`` to ``pclk``
      - Two-flop synchronizer, taken when two successive samples agree
    * - ``rst_n``
