@@ -88,7 +88,7 @@ $(B)/1_synth.stamp: FORCE $(RTL_FILES) $(SCRIPTS)/synth.tcl $(SCRIPTS)/abc.scrip
 
 $(B)/1_synth.v: $(B)/1_synth.stamp $(SS_LIBS) $(SS_FLOP_LIB)
 	yosys -q -l $(B)/logs/1_synth.log -c $(SCRIPTS)/synth.tcl
-	python3 $(SCRIPTS)/vt_share.py $(B)/1_synth.v.tmp > $(B)/synth_vt.txt
+	python3 $(SCRIPTS)/vt_share.py --level $(LEVEL) $(B)/1_synth.v.tmp > $(B)/synth_vt.txt; status=$$?; tail -n 1 $(B)/synth_vt.txt; exit $$status
 	mv $(B)/1_synth.v.tmp $@
 	ln -sf 1_synth.v $(B)/synth.v
 

@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 5
 
 .PHONY: model ci ci-function ci-flow ci-early ci-checks floorplan-check floorplan-check-fault
 .PHONY: ir-early four-state four-state-fault scan-flush scan-flush-cut scan-flush-bypass
+.PHONY: vt-share vt-share-fault
 
 # MODEL
 # The slot-map proof, the engine schedule and the generator's own rule checks.
@@ -37,7 +38,7 @@ ci-early:
 	signoff run signoff/smc_expander.toml --early build/flow/smc_expander/1_synth.v --out $(CI_OUT)/early_smc_expander
 	signoff run signoff/smc_top.toml --early build/flow/smc_top/1_synth.v --out $(CI_OUT)/early_smc_top
 
-ci-checks: floorplan-check floorplan-check-fault four-state four-state-fault
+ci-checks: floorplan-check floorplan-check-fault four-state four-state-fault vt-share-fault
 
 # FLOORPLAN CHECK
 floorplan-check:
@@ -77,6 +78,25 @@ scan-flush-bypass:
 	@$(PYTHON) scripts/scan_flush.py --level $(LEVEL) --test tests/cases/scan_flush/bypass_flop.recipe > $(CHECKS)/scan_flush_bypass.log 2>&1; \
 	status=$$?; cat $(CHECKS)/scan_flush_bypass.log; \
 	test $$status -ne 0 && grep -q '^problem: chain 2 scan_out differs' $(CHECKS)/scan_flush_bypass.log
+
+# SLVT SHARE
+# The specification's limit on each level's final netlist. Synthesis holds its own netlist to the same limit.
+VT_SHARE_OUT = $(CHECKS)/vt_share
+vt-share:
+	@mkdir -p $(VT_SHARE_OUT)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/scripts/vt_share.py --level $$level $(FLOW_OUT)/$$level/final.v > $(VT_SHARE_OUT)/$$level.txt 2>&1 || status=1; \
+	  tail -n 1 $(VT_SHARE_OUT)/$$level.txt; \
+	done; \
+	exit $$status
+
+# Passes only when the check refuses a netlist in which 4 of 10 cells are SLVT.
+vt-share-fault:
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) flow/scripts/vt_share.py --level planted tests/cases/vt_share/slvt_over_limit.v > $(CHECKS)/vt_share_fault.log 2>&1; \
+	status=$$?; cat $(CHECKS)/vt_share_fault.log; \
+	test $$status -ne 0 && grep -q '^FAIL slvt share planted: 40.00% of 10 cells' $(CHECKS)/vt_share_fault.log
 
 # EARLY IR DROP
 # Static drop of a placed grid at the planned macro loads; run with LEVEL=smc_top.
@@ -178,6 +198,7 @@ signoff:
 	done; \
 	$(MAKE) flat flat-fault-spef flat-fault-slack flat-fault-reference || status=1; \
 	$(MAKE) netlist-bench || status=1; \
+	$(MAKE) vt-share || status=1; \
 	$(SUBMAKE) scan-flush LEVEL=smc_top || status=1; \
 	$(MAKE) four-state NETLIST="build/flow/smc_top/final.v build/flow/smc_engine/final.v build/flow/smc_expander/final.v" || status=1; \
 	for pid in $$runs; do wait $$pid || status=1; done; \

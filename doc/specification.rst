@@ -747,8 +747,10 @@ Threshold voltages
 ------------------
 
 LVT is the main flavour and carries no limit. SLVT may be used by repair but
-must stay at or below 35% of the cells at every level. The flow counts the
-share after synthesis and after each stage.
+must stay at or below 35% of the cells at every level. Tap, filler and decap
+cells are not counted. Synthesis fails when its netlist is over the limit, and
+``make signoff`` fails when a level's final netlist is (``make vt-share``).
+The placed and routed shares are written into the placement and routing metrics.
 
 Verification
 ------------

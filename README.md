@@ -100,7 +100,9 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
 - `make ci` is the test command (`.ci/run` calls it): the model checks, the
   sign-off function groups with mutants and coverage at every level, the engine through
   placement, the early constraint checks of every level, the floorplan check
-  and the four-state check, each with its planted fault.
+  and the four-state check, each with its planted fault, and the SLVT share
+  check on a planted netlist. Synthesis of every level fails when SLVT is over
+  35% of its cells.
 - `make model` runs the slot-map proof, the engine schedule and the rebuild
   error bound.
 - `make` builds every level through placement with the partition views and
@@ -123,10 +125,13 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
   `build/handoff`, with a manifest. It never rebuilds a database.
 - `make signoff` rebuilds every level from a clean checkout to GDS and runs
   `signoff` at every level, the floorplan check, flat timing, the scan flush,
-  the four-state check and the netlist bench on the routed netlists. The two
+  the four-state check, the netlist bench and the SLVT share check on the
+  routed netlists. The two
   partitions are built side by side, their sign-off runs beside the top's
   flow, and the own checks beside the top's sign-off. It takes about four
   and a half hours and stays out of CI.
+- `make vt-share` holds every level's final netlist to the 35% SLVT limit;
+  `make vt-share-fault` shows it failing on a planted netlist.
 - `make port-slack` reports the worst setup and hold slack at each port group
   of the routed top, in both modes at SS and FF, for the integration notes.
 
