@@ -23,7 +23,8 @@ and M7, its grid kept inside the banks' halo, slew buffers in the ECO and hold
 mended by threshold voltage) and :doc:`routed-slew` (the top rebuilt from its
 ECO with a slew pass on the routed wires) and :doc:`release-1.0` (every level
 built from a clean clone with an empty build folder and signed off, the
-release run).
+release run) and :doc:`slvt-share` (the SLVT share check that fails above the
+limit, run by ``make signoff`` from a clean clone).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -391,6 +392,24 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 86,273 with banks and partitions (56.8%)
+   * - :doc:`slvt-share`
+     - smc_engine
+     - GDS and views, signed off
+     - +38.9
+     - 0
+     - +0.6 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 6,167.5 (53.4%)
+   * - :doc:`slvt-share`
+     - smc_expander
+     - GDS and views, signed off
+     - +48.8
+     - 0
+     - +9.9 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 5,857.7 (51.2%)
 
 .. toctree::
    :hidden:
@@ -412,3 +431,4 @@ area after the stage, macros excluded.
    clock-legs
    routed-slew
    release-1.0
+   slvt-share
