@@ -313,10 +313,13 @@ Slack across the boundary, flat
 
 These tables are from the flat timing of "Clock structure": the routed
 netlists and extracted parasitics of all three levels, with the top's
-constraints as they are for that run. ``make flat`` reports only the worst
-path of each class (inside a partition, across a boundary, in the top), so the
-slack of each group was computed with OpenSTA on the same inputs, as the worst
-path through the group's partition pins, one mode and corner a session. The
+constraints as they are for that run. ``make flat`` then reported only the
+worst path of each class (inside a partition, across a boundary, in the top),
+so the slack of each group was computed with OpenSTA on the same inputs, as the
+worst path through the group's partition pins, one mode and corner a session.
+``make flat`` now writes the same columns for every mode and corner that it
+times (``build/checks/flat/MODE_CORNER_ports.rpt``); the tables have not yet
+been taken from it on a later build. The
 libraries and constraints were read as ``make flat`` reads them. The flop
 libraries are its copies, in which the first conditional falling arc of each
 clock gate has lost its condition, so that the registers behind the gates are

@@ -306,6 +306,104 @@ foreach group [lsort [dict keys $groups]] {
 puts $clock_report "earliest $earliest_pin [format %.1f $earliest]"
 puts $clock_report "latest $latest_pin [format %.1f $latest]"
 close $clock_report
+
+# PARTITION PORT GROUPS
+# For the flat tables of the partition budgets: the worst setup and hold slack through each port group of each
+# partition instance, and the time that the top takes outside the partition. For an input that is the latest
+# arrival at the loads inside the instance; for an output, the mean register arrival a period later less the
+# earliest required time at the driver inside the instance. Both count from the instance's mean register clock
+# arrival, as its own budgets do.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+proc group_of {port} {
+  if {[regexp {^([a-z]+_)[a-z]} $port -> prefix] && $port ne "rst_n"} {
+    return $prefix
+  }
+  return $port
+}
+
+set period [get_property [get_clocks clk] period]
+set port_rows [dict create]
+foreach {instance level} $partitions {
+  set flops [dict get $groups $instance]
+  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set pins_by_group [dict create]
+  foreach pin [get_pins $instance/*] {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    if {$port eq "clk"} {
+      continue
+    }
+    dict lappend pins_by_group [list [group_of $port] [get_property $pin direction]] $pin
+  }
+  dict for {key pins} $pins_by_group {
+    lassign $key group direction
+    set row [list $level $group $direction]
+    foreach {delay label} {max setup min hold} {
+      set worst none
+      foreach path_end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$worst eq "none" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      dict set port_rows $row $label $instance $worst
+    }
+    set outside {}
+    foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      set nets [get_nets -quiet $pin_name]
+      if {[llength $nets] != 1} {
+        fail "[llength $nets] nets inside $instance for port pin $pin_name"
+      }
+      foreach leaf [get_pins -quiet -of_objects $nets] {
+        set leaf_direction [get_property $leaf direction]
+        if {$direction eq "input" && $leaf_direction eq "input"} {
+          foreach transition {rise fall} {
+            if {![catch {get_property $leaf arrival_max_$transition} arrival] && [finite $arrival]} {
+              lappend outside [expr {$arrival - $mean}]
+            }
+          }
+        } elseif {$direction eq "output" && $leaf_direction eq "output"} {
+          foreach transition {rise fall} {
+            if {![catch {get_property $leaf arrival_max_$transition} arrival]
+                && ![catch {get_property $leaf slack_max_$transition} slack] && [finite $arrival] && [finite $slack]} {
+              lappend outside [expr {$mean + $period - ($arrival + $slack)}]
+            }
+          }
+        }
+      }
+    }
+    dict set port_rows $row outside $instance $outside
+  }
+}
+
+set port_report [open $out/${name}_ports.rpt w]
+puts $port_report [format "%-13s %-7s %-6s %9s %-11s %9s %-11s %9s %9s" level group dir setup_ps instance hold_ps instance outside_min outside_max]
+dict for {row figures} $port_rows {
+  set line [format "%-13s %-7s %-6s" {*}$row]
+  foreach label {setup hold} {
+    set worst none
+    set where -
+    dict for {instance slack} [dict get $figures $label] {
+      if {$slack ne "none" && ($worst eq "none" || $slack < $worst)} {
+        set worst $slack
+        set where $instance
+      }
+    }
+    append line [format " %9s %-11s" [expr {$worst eq "none" ? "none" : [format %+.1f $worst]}] $where]
+  }
+  set outside [concat {*}[dict values [dict get $figures outside]]]
+  if {[llength $outside] > 0} {
+    append line [format " %9.1f %9.1f" [tcl::mathfunc::min {*}$outside] [tcl::mathfunc::max {*}$outside]]
+  } else {
+    append line [format " %9s %9s" none none]
+  }
+  puts $port_report $line
+}
+close $port_report
+
 puts $metrics "clock_sinks [llength $arrivals]"
 puts $metrics [format "insertion_max_ps %.1f" $latest]
 puts $metrics [format "skew_ps %.1f" [expr {$latest - $earliest}]]

@@ -116,7 +116,9 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
   only it), the timing ECO (where `ROUTE_ECO` is on), fill, GDS and, for a
   partition, its timing views, one corner a session.
 - `make flat` times the whole block flat from every level's routed netlist and
-  parasitics and measures insertion delay and skew at every sink;
+  parasitics, measures insertion delay and skew at every sink, and reports
+  the worst setup and hold slack through each partition port group with the
+  time that the top takes outside the partition (`*_ports.rpt`);
   `make flat-fault-spef`, `make flat-fault-slack` and
   `make flat-fault-reference` show it failing on a missing extraction, on a
   400 ps uncertainty and on a port-budget reference inside a partition.
