@@ -50,8 +50,10 @@ beside it, as in :doc:`release-1.0`.
      - 37 min, SIGNOFF PASS
    * - ``smc_top`` flow to GDS, from its synthesis
      - 22:49
-     - not reached
-     - running when this record was written
+     - 00:58
+     - stopped in the second iteration of detailed routing (1 h 08 min
+       after it started, 9,885 violations after the first), to land this
+       record in the session's time
 
 .. code-block:: text
 
@@ -63,14 +65,18 @@ passed at every level (``PASS lock 2 of 2 items passed``).
 
 The partitions took longer than in :doc:`release-1.0` (38 and 48 min) with
 the same thread counts; ``make ci`` shared the machine for 50 minutes of it.
+The top's global routing ended at 23:49, an hour after its synthesis began,
+and the first iteration of its detailed routing took 43 minutes, so at this
+pace the top would have reached GDS well after the session's time for
+landing.
 
 Figures
 -------
 
-Shares as the check prints them, of the cells that it counts: after
-synthesis from each level's synthesis step, and on the partitions' final
-netlists from ``flow/scripts/vt_share.py`` run on them as soon as they were
-written, as ``make vt-share`` runs it.
+Shares as the check prints them, of the cells that it counts: on the
+synthesized netlists as each level's synthesis printed them, and on the
+partitions' final netlists from ``flow/scripts/vt_share.py`` run on each as
+soon as it was written, as ``make vt-share`` runs it.
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +92,12 @@ written, as ``make vt-share`` runs it.
      - 10.68% of 34,263 (3,659 SLVT), PASS
    * - ``smc_top``
      - 10.33% of 20,986, PASS
-     - not yet built when this record was written; 5.7% routed in the
-       routing metrics of :doc:`routed-slew`
+     - not built in this run
 
 The partitions' routed cell counts are those of the released partitions
-(specification, section "Sizes"), and their shares round to the README's
-released figures (15.6% and 10.7%).
+(specification, section "Sizes"), and their shares round to the routing
+metrics of the same partitions in :doc:`partition-rebuild` (15.6% and
+10.7%).
 
 The planted netlist ``tests/cases/vt_share/slvt_over_limit.v`` (four of ten
 logic cells SLVT, one SLVT tap cell that is not counted) fails as intended,
@@ -100,3 +106,21 @@ in ``make ci`` of this commit:
 .. code-block:: text
 
     FAIL slvt share planted: 40.00% of 10 cells, limit 35.0%
+
+No record gives the released top's share. The last that gives a top's share
+is :doc:`clock-structure`: 5.7% of 32,717 cells, from the routing metrics,
+which count with the same rule as the check (tap, filler and decap cells
+left out). The released top was built later, with slew buffers and a
+threshold-voltage stage that trades hold-critical cells to slower flavours.
+
+Not run
+-------
+
+- The top's final netlist was not built, so the check has not run on the
+  top's final netlist, and ``make vt-share`` (which covers every level) did
+  not run.
+- Nothing after the top's flow in ``make signoff`` ran: the top's sign-off,
+  the floorplan checks, ``make flat`` with its faults, the netlist bench, the
+  scan flush and the four-state check. Release 1.0 ran them at 183fb67, whose
+  flow inputs these are.
+- ``make handoff`` was not run.

@@ -40,7 +40,7 @@ column names the run that first gave each figure.
 | Clock slew at TT | 60 ps | every level passes sign-off | empty build folder and routed slew, sign-off |
 | Slew at SS, TT and FF | 0.32 ns | every level passes sign-off; top at most 0.279 ns at SS | empty build folder and routed slew, sign-off |
 | Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | routed slew, sign-off |
-| SLVT share | at most 35% | engine 15.65%, expander 10.68% (final netlists, SLVT share check); top 5.7% (routed metrics) | SLVT share; routed slew |
+| SLVT share | at most 35% | engine 15.65%, expander 10.68% (final netlists, SLVT share check); top 5.7% (routed metrics of an earlier top, not yet of the released one) | SLVT share; clock structure |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
