@@ -1,14 +1,14 @@
 Partition budgets
 =================
 
-Every partition port is registered at the boundary on the partition side, and
-every top signal that feeds a partition leaves a top flop. A path across a
+All partition ports are registered at the boundary on the partition side, and
+each top signal that feeds a partition leaves a top flop. A path across a
 boundary therefore runs from a flop on one side, through the partition's pin,
 to a flop on the other side, and we share the clock period between the two
-sides of the pin. Each side is closed on its own against its share: the
-partitions in their own sign-off runs, the top against the partitions' timing
-views. Flat timing of both levels with extracted parasitics is the final
-judge.
+sides of the pin. Each side is closed separately against its share. The
+partitions are closed in their sign-off runs, and the top against the
+partitions' timing views. Flat timing of both levels with extracted
+parasitics is the final judge.
 
 Port groups
 -----------
@@ -75,17 +75,17 @@ Port groups
 Shares
 ------
 
-The plan gives every port 60% of the period outside the partition and 40%
-inside, in both directions. The partitions' constraints set exactly that in
-functional mode for every group, scan ports included. Shift mode keeps 60%
-outside for every group except ``scan_``: the scan ports are wired straight
-to the top's scan pins, whose tester takes 40% of the shift period, so they
-keep 40% outside and 60% inside. Every budget counts from the mean clock
-arrival at the partition's own registers, and every minimum delay is 0.
+The specification gives each port 60% of the period outside the partition
+and 40% inside, in both directions. The partition constraints set that split
+in functional mode for all groups, scan ports included. Shift mode keeps 60%
+outside for all groups except ``scan_``. The scan ports are wired straight to
+the top's scan pins, where the tester takes 40% of the shift period, and they
+therefore keep 40% outside and 60% inside. All budgets count from the mean
+clock arrival at the partition's registers, and all minimum delays are 0.
 
-Both partitions' sign-off configurations require at least these shares (40%
-outside for the scan ports in shift mode, 60% for every other port in both
-modes), so the constraints cannot be eased without failing sign-off's
+The sign-off configurations of both partitions require at least these shares
+(40% outside for the scan ports in shift mode, 60% for all other ports in both
+modes). The constraints cannot be eased without failing the sign-off
 constraint check. Both partition types use the same figures.
 
 .. list-table:: Budgets as set in the partitions' constraints
@@ -120,32 +120,35 @@ uncertainty on top.
 Derivation
 ----------
 
-The period is 941 ps and neither side has a cycle of its own to spend, so the
-split follows what each side has to carry between its flop and the pin.
+The period is 941 ps, and neither side has a cycle to itself. The split
+therefore follows what each side has to carry between its flop and the pin.
 
-- Inside, the partition carries one register and its wire to the pin: an
-  input's wire and the hold buffers that repair puts on it, then the flop's
-  setup, or an output flop's clock-to-output, one inverter and the port
-  buffer. On the routed engine this is about 120 ps for ``rd_req_bank[0]``
-  from its clock pin to the port (flat run of "Top rebuild"). The port
-  registers also sit up to 20 ps from the partition's mean arrival (18.0 ps
-  in the engine and 19.6 ps in the expander, partition sign-off runs).
-- Outside, the top carries the clock-to-output of its own flop (the scan
-  flop takes 66 to 158 ps at SS on the paths we looked at, depending on its
-  load), the wire from the strip or the output mux across a channel of about
-  12 um and along the partition's pin edge, through repeaters of 30 to 150 ps
-  each, and any logic that it puts before its register. The engines' read
-  requests carry the most, since they pass the crossbar's bank decode (about
-  530 ps of logic at SS) before the top registers them. A west engine's
-  precoder beats travel about 300 um to the output mux at the east edge.
+- Inside, the partition carries one register and its wire to the pin. For
+  an input this is the wire, the hold buffers that repair puts on it and the
+  flop's setup. For an output it is the flop's clock-to-output, one inverter
+  and the port buffer. On the routed engine this is about 120 ps for
+  ``rd_req_bank[0]`` from its clock pin to the port (flat run of
+  "Top rebuild"). The port registers also sit up to 20 ps from the
+  partition's mean arrival (18.0 ps in the engine and 19.6 ps in the
+  expander, partition sign-off runs).
+- Outside, the top carries the clock-to-output of its flop, the wire and any
+  logic that it puts before its register. The scan flop takes 66 to 158 ps at
+  SS on the paths we looked at, depending on its load. The wire runs from the
+  strip or the output mux across a channel of about 12 um and along the
+  partition's pin edge, through repeaters of 30 to 150 ps each. The engines'
+  read requests carry the most, since they pass the crossbar's bank decode
+  (about 530 ps of logic at SS) before the top registers them. A west
+  engine's precoder beats travel about 300 um to the output mux at the east
+  edge.
 - The clocks of the two sides also differ. In the flat run of "Top rebuild"
   the engines' registers arrive 35 to 78 ps after the top's on average at SS,
   and the expander's 5 ps after. Data from the top into a partition gains that
   on setup and loses it on hold, and data from a partition to the top loses
   it on setup.
 
-So the top's side gets the larger share, 60% (564.6 ps), and the partition's
-side 40% (376.4 ps), from which the 28 ps of setup uncertainty is taken.
+The top side therefore gets the larger share, 60% (564.6 ps), and the
+partition side 40% (376.4 ps), from which the 28 ps of setup uncertainty is
+taken.
 
 Slack inside the partitions
 ---------------------------
@@ -153,9 +156,9 @@ Slack inside the partitions
 These tables are from the partitions' sign-off runs of "Top rebuild" (the
 partitions refilled with the M4 pad patch, their timing as in "Partitions
 rebuilt for hold, clock slew and IR drop"). The sign-off reports keep only the
-worst path of each endpoint, so the slack of each group was computed with
-OpenSTA on each partition's routed database and its extracted parasitics, with
-the partition's own constraints and sign-off's copy of the flop library, one
+worst path of each endpoint. The slack of each group was therefore computed
+with OpenSTA on each partition's routed database and its extracted parasitics,
+with the partition's constraints and the sign-off copy of the flop library, one
 mode and corner a session. The worst of each session equals the sign-off
 run's figure (engine setup +38.9 ps and hold +0.6 ps, expander +48.8 ps and
 +9.9 ps). All figures are in ps.
@@ -302,7 +305,7 @@ run's figure (engine setup +38.9 ps and hold +0.6 ps, expander +48.8 ps and
      - +3,732.6
      - +21.1
 
-Every group meets its inside share in both modes. The tightest are the
+All groups meet their inside share in both modes. The tightest are the
 engine's ``rd_`` inputs, where ``rd_rsp_valid`` drives the enable of the
 column clock gate directly (+47.5 ps), and the engine's scan inputs for hold
 (+0.6 ps, ``scan_in[1]`` into its first flop). Hold is the same in both modes

@@ -6,7 +6,7 @@ it. Each finding below came with its failing case, and the plan was fixed
 before it became the specification. Rows SR-1 to SR-4 are later cases found by
 reading the plan, with their fixes.
 
-Bench runs are named by their plusargs. ``make model`` runs the model's own
+Bench runs are named by their plusargs. ``make model`` runs the model
 checks. Status is the state of the check that covers the row, from the runs
 recorded in the runs folder, each named by the title of its record. Netlist
 results come from the sign-off runs of "Top rebuild", which run the bench on
@@ -71,14 +71,14 @@ RTL.
      - Assertion in the top RTL, active in every bench run. Output
        comparison in every run.
      - passed on RTL and on every level's netlists ("Top rebuild",
-       sign-off); the assertion, in the top's RTL, never fired
+       sign-off); the assertion in the top RTL did not fire
    * - DR-5
      - A column is 256 bits and ``u_vbuf`` takes 64 a cycle. A request every
        cycle needs 1,536 bits of staging, and a request every 4 cycles
        reaches two banks only, so the load hangs.
      - Breaks function or adds 1,500 flops
-     - At most one request every 5 cycles (coprime with 8): eight banks in
-       40 cycles through one 256-bit holding register.
+     - At most one request every 5 cycles (coprime with 8), which reaches
+       all eight banks in 40 cycles through one 256-bit holding register.
      - ``+test=workload`` (all columns of every tone compared,
        ``read_latency_min`` and ``read_latency_max``).
      - passed, latency 4 on every engine on RTL and on every level's final
@@ -147,8 +147,8 @@ RTL.
      - Breaks the reset rule
      - ``rst_n`` is also synchronized into ``pclk`` as the core-in-reset
        flag, which refuses ``CTRL.ENABLE`` = 1. ENABLE is a level that the
-       core reset leaves alone, so a write completed before the flag is set
-       is kept and acts when the reset ends.
+       core reset leaves alone. A write completed before the flag is set is
+       therefore kept and acts when the reset ends.
      - ``+test=apb`` (``CTRL`` write as ``rst_n`` falls, then refused while
        STATUS[0] is 1).
      - passed on RTL, with the refusal from the fourth pclk edge, and on
@@ -173,8 +173,8 @@ RTL.
        ``clk`` edge reaches some flops a cycle before others and can split a
        burst.
      - Breaks the reset rule
-     - Two ordinary flops after each reset synchronizer, in its own domain,
-       so assertion is synchronous too.
+     - Two ordinary flops after each reset synchronizer, in its domain, so
+       that assertion is synchronous too.
      - ``+test=core_reset`` (reset placed just before a ``clk`` edge in
        mid-burst), ``+test=apb_reset``. Crossing check on the netlist.
      - passed on RTL and on every level's netlists; crossing check passed at
@@ -276,7 +276,7 @@ routed top of the run record "Slew on the routed wires" and its
      - The plan does not say whether the limits apply with the 5% late
        derate. With it the latest top leaf moves from 582 to 611 ps.
      - Unstated
-     - Stated in the specification: insertion and skew are measured flat at
+     - Stated in the specification. Insertion and skew are measured flat at
        SS with the 5% late derate on every clock cell and wire, which is the
        stricter reading.
      - ``make flat``
@@ -288,7 +288,7 @@ routed top of the run record "Slew on the routed wires" and its
      - Likely to miss
      - Flat timing across both levels judges every boundary path with its
        own arrivals. The top's port budgets count from the mean over the
-       top's own registers, as in sign-off.
+       top's registers, as in sign-off.
      - ``make flat`` (across a boundary)
      - setup +55.9 ps at SS, hold at FF +9.3 ps (func) and +7.3 ps (shift)
        across a boundary

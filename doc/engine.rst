@@ -34,7 +34,7 @@ followed by the two clients served by the group.
 
 For one group the engine does the following, with every step a sequence of complex
 Givens rotations of row pairs. The Givens rotations act on the group matrix and on
-an 8x8 accumulated Q^H that starts as the identity, so no rotation angle is ever
+an 8x8 accumulated Q^H that starts as the identity. No rotation angle is therefore
 stored.
 
 #. Prefix. Columns 0 to 3 are eliminated in all eight rows, bottom-up on adjacent
@@ -167,7 +167,7 @@ cycle at which its reads follow the writes they need and no port is used twice.
 
 The RTL keeps the order of the list but not the model's issue cycles. It waits on
 each word instead of on each operation (see Sequencer), and it spends a cycle to
-set up every operation, so a tone takes 1,980 cycles against the model's 1,876.
+set up each operation. A tone therefore takes 1,980 cycles against the model's 1,876.
 
 .. list-table:: Rate
    :header-rows: 1
@@ -290,13 +290,14 @@ Load
 ----
 
 A tone's eight columns are read under the slot rule. The engine requests the bank
-that its registered ``rd_slot`` names when that bank holds a column still missing,
-at most once every 5 cycles, with at most four requests outstanding, and it matches
-responses in order. The bank and row of client c, column s follow the slot map
-(i = 256c + t, j = i rotated right by 2k, row = j[7:0], bank = 2 x (digit sum of j
-mod 4) + s). A rotation keeps the digits, so the pair of client c is (c + digit sum
-of t) mod 4 and the slot names one column of the tone. A response is written into
-the free half of ``u_vbuf`` in four cycles, starting in the cycle it arrives.
+that its registered ``rd_slot`` names when that bank holds a column still missing.
+It requests at most once every 5 cycles, with at most four requests outstanding,
+and it matches responses in order. The bank and row of client c, column s follow
+the slot map (i = 256c + t, j = i rotated right by 2k, row = j[7:0], bank = 2 x
+(digit sum of j mod 4) + s). A rotation keeps the digits, so the pair of client c is
+(c + digit sum of t) mod 4 and the slot names one column of the tone. A response is
+written into the free half of ``u_vbuf`` in four cycles, starting in the cycle it
+arrives.
 
 The latency is counted from the cycle the request flop is high to the cycle the
 ``rd_rsp_valid`` input flop is high. With the top's 3 cycles from port to port the
@@ -344,7 +345,7 @@ Leakage of client k is the energy of W_k seen by the other clients,
      - 0.0071
 
 The floating-point version was also checked against a null space and SVD computed
-by numpy: the vectors agree to within a phase on every client.
+by numpy. The vectors agree to within a phase on every client.
 
 Verification
 ------------
@@ -397,11 +398,11 @@ bench therefore checks the compute cycles against 2,048 and the mean at the port
 It fails when one expected bit is changed, when a request misses its slot and
 when requests come 4 cycles apart.
 
-The engine's sign-off runs the top's bench with the engine in place and, beside
-it, ``tb/engine_tb.sv`` on the engine's own ports, with the same bank and output
+The engine sign-off runs the top bench with the engine in place and, beside
+it, ``tb/engine_tb.sv`` on the engine ports, with the same bank and output
 mux models and no signal from inside the engine. The top never sends an engine
 a second job while the first one loads, and it cannot see when the engine
-requests, so this bench covers both:
+requests. This bench covers both cases:
 
 .. list-table:: Engine sign-off bench runs
    :header-rows: 1
@@ -427,12 +428,12 @@ Size
 A trial synthesis (Yosys with ABC, ASAP7 RVT SS libraries, flattened, macros and
 the clock gate cell as black boxes, in ``build/engine_dev``) gives 29,680 cells for
 the engine, of which 5,607 are flops, against 24,038 cells and 4,337 flops for the
-rotation CORDIC alone. The locked limit allows this, but it is well above the 21,000
-planned.
+rotation CORDIC alone. The specification's locked limit allows this, but it is
+well above the 21,000 planned.
 
 The direction lane carried through the phase section for the steering operation
 (640 flops) is the cheapest cut. Only the steering head uses it, and steering
-operations issue at least 11 cycles apart, so a two-entry register of steering
+operations issue at least 11 cycles apart. A two-entry register of steering
 vectors in the sequencer, read when the head reaches the real section 16 stages
-later, would give the same results for about 100 flops. The 20-bit real-section
-direction slice is the next place to cut.
+later, would therefore give the same results for about 100 flops. The 20-bit
+real-section direction slice is the next place to cut.

@@ -10,7 +10,7 @@ The bit-exact reference is ``model/smc/report.py``.
 Ports
 -----
 
-Every port has its own register inside the partition, and the scan ports are
+Each port has a register inside the partition, and the scan ports are
 plain wires (``scan_out`` is tied to 0 in RTL).
 
 ============== ===== ===== ==========================================================
@@ -141,9 +141,9 @@ against the 32-cycle window.
 Dequantization
 --------------
 
-Angles are carried as ten-bit words a, a full turn being 1024, so the
-dequantization is exact. An index k becomes a = (2k + 1) 2^(9 - bphi) for phi
-and a = (2k + 1) 2^(7 - bpsi) for psi.
+Angles are carried as ten-bit words a, in which a full turn is 1024. The
+dequantization is therefore exact. An index k becomes a = (2k + 1) 2^(9 - bphi)
+for phi and a = (2k + 1) 2^(7 - bpsi) for psi.
 
 Rebuild arithmetic
 ------------------

@@ -4,10 +4,10 @@ Integration
 Sadalmelik-SMC is delivered as one hard block, ``smc_top``, with the four
 engines, the expander and the eight banks inside it. The chip places three of
 them, one per radio. Each instance takes the compressed beamforming reports of
-its own radio's MAC at the west edge and sends precoders to that radio's
-transmit steering memory at the east edge. The three instances share nothing
-inside, so each needs its own clock connection, resets, APB select, scan ports
-and bumps.
+the MAC of its radio at the west edge and sends precoders to the transmit
+steering memory of that radio at the east edge. Because the three instances
+share nothing inside, each needs a separate clock connection, resets, APB
+select, scan ports and bumps.
 
 Figures in this chapter are from the release run (run record "Release 1.0"),
 which built every level from an empty build folder at commit 183fb67 and
@@ -36,17 +36,17 @@ Outline
      - R0, MAC on the west edge, steering memory on the east edge, clock and
        scan on the south edge
 
-M8 and M9 carry the block's mesh and M7 and below its own wiring, over the
-whole die, so chip wires go round the block.
+M8 and M9 carry the block's mesh, and M7 and below carry its wiring, over the
+whole die. Chip wires therefore go round the block.
 
 ``make handoff`` writes the files for the chip into ``build/handoff``: the
 GDS of each level (the top's with the partitions merged in), LEF abstracts
 (the top's with its M8 and M9 straps as supply pins), Liberty at SS, TT and
 FF, Verilog, SPEF and the SDC of both modes, with a manifest of sizes and the
-commit. The kit has no layout for the banks and the register files, so the
-GDS leaves them empty and the chip must merge their layout. The top's timing
-models give the clock tree paths measured with the partitions' own latency,
-since the model writer left it out of the maximum.
+commit. Because the kit has no layout for the banks and the register files,
+the GDS leaves them empty and the chip must merge their layout. The timing
+models of the top give the clock tree paths measured with the latency of the
+partitions, because the model writer left it out of the maximum.
 
 Pins
 ----
@@ -153,9 +153,9 @@ edge at our ``clk`` or ``pclk`` pin, the sign-off run measured:
      - 13.9
      - 200
 
-The insertion window for the MAC's and the steering memory's interface flops
-is therefore the mean above, within the same 5% of the period that we hold our
-own port registers to (469.0 to 563.1 ps after the ``clk`` pin at SS). Our
+The insertion window for the interface flops of the MAC and the steering
+memory is therefore the mean above, within the same 5% of the period that we
+hold our port registers to (469.0 to 563.1 ps after the ``clk`` pin at SS). Our
 budgets assume that the neighbours' flops sit exactly at the mean. A
 neighbour's flop that is clocked d later than the mean leaves d less setup
 time for the data that it sends us and needs d more hold time on the data that
@@ -164,18 +164,18 @@ and hold on the data that it sends us.
 
 The specification caps the insertion delay from our ``clk`` pin at 595 ps to
 every flop and SRAM clock pin, with at most 100 ps of skew, measured flat. The
-flat run of the release gives 584.7 ps at the latest sink (engine 1's register
-file) and 68.8 ps of skew at SS, 460.2 ps and 62.7 ps at TT, and 389.8 ps and
-56.9 ps at FF.
+flat run of the release gives 584.7 ps at the latest sink (the register file of
+engine 1) and 68.8 ps of skew at SS. At TT it gives 460.2 ps and 62.7 ps, and
+at FF 389.8 ps and 56.9 ps.
 
 Port budgets
 ------------
 
 Every output leaves a flop and every input enters one. The budget is the time
 taken outside the block, counted from the mean clock arrival at our port
-registers. The minimum delay is 0 in every case: data from outside may change
+registers. The minimum delay is 0 in all cases. Data from outside may change
 as early as that mean arrival, and our outputs change no earlier than it. The
-driver assumed on every input is ``BUFx4_ASAP7_75t_R`` and the load on every
+driver assumed on each input is ``BUFx4_ASAP7_75t_R`` and the load on each
 output is 10 fF.
 
 .. list-table:: Budgets in functional mode
@@ -225,9 +225,10 @@ included, has 40% of the shift period (4.0 ns) outside. In functional mode the
 scan ports carry no data and are bounded by one core period only. ``scan_en`` and
 ``scan_mode`` are constants in both modes and are not timed.
 
-Our side of each budget, as ``make port-slack`` reports it on the routed top
-of the release run (extracted parasitics, 5% derates, setup at SS and hold at
-FF). Sign-off's own slack checks pass on the same database.
+The table below gives our side of each budget, as ``make port-slack`` reports
+it on the routed top of the release run (extracted parasitics, 5% derates,
+setup at SS and hold at FF). The sign-off slack checks also pass on the same
+database.
 
 .. list-table:: Worst slack inside the block at the ports (release run, ``make port-slack``)
    :header-rows: 1
@@ -279,9 +280,9 @@ FF). Sign-off's own slack checks pass on the same database.
      - +109.1
      - shift
 
-The report input's worst setup path runs from ``rpt_tvalid`` into the credit
-counter of ``u_input``, and ``prec_tready``'s into the output queue's read
-pointer.
+The worst setup path of the report input runs from ``rpt_tvalid`` into the
+credit counter of ``u_input``, and that of ``prec_tready`` into the read
+pointer of the output queue.
 
 Supplies
 --------
@@ -289,7 +290,7 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``.
 
 - M1 and M2 rails, 18 nm wide, on every 0.54 um cell row, with M5 and M6
-  straps over the top's cells (5.4 um pitch) and over the banks, whose own
+  straps over the top's cells (5.4 um pitch) and over the banks, whose
   supply pins are M4 straps. Inside the partitions the rails meet M5 and M6
   straps, and each partition brings its supplies out as M6 straps.
 - M7 straps 0.544 um wide at a 2.7 um pitch per rail across the whole die.
@@ -308,8 +309,8 @@ must give each instance at least these:
   wholly under a 16 um pad, three straps per pad, fed at five points 4 um
   apart (840 points per rail).
 
-The drop is shared out between the levels, because drops add: at most 1.7% at
-the top and 0.3% inside each partition, against a 2% limit per rail. The
+The drop is shared out between the levels, because drops add. The top may
+take at most 1.7% and each partition 0.3%, against a 2% limit per rail. The
 sign-off runs judge it at the typical corner (0.7 V) with the power of the
 workload below.
 
@@ -338,18 +339,17 @@ workload below.
      - 0.26% (1.84 mV)
      - register file ``u_rbuf1``
 
-The two levels together reach 1.44% (on ``VDD``, the top's worst point lying
-over an engine) at worst, within the 2% limit, and each level is within its
-share. With a
-sparser bump map than the one above, the top's share must be checked again
-with the chip's bump positions (``flow/scripts/bump_sources.py`` writes the
-sources from the database).
+At worst the two levels together reach 1.44% (on ``VDD``, where the worst
+point of the top lies over an engine), within the 2% limit, and each level is
+within its share. With a sparser bump map than the one above, the top's
+share must be checked again with the chip's bump positions
+(``flow/scripts/bump_sources.py`` writes the sources from the database).
 
-Power at the workload is from the sign-off run of the release: the
-``+test=workload`` bench run (back-to-back soundings of 256 tones, 768 tones in
-382 us) gives the activity, timed at the typical corner (0.7 V, 25 C) with
-extracted parasitics. Glitches are not counted, and the macros have typical
-views only, so the figure is an estimate.
+Power at the workload is from the sign-off run of the release. The
+``+test=workload`` testbench run (back-to-back soundings of 256 tones, 768 tones
+in 382 us) gives the activity, timed at the typical corner (0.7 V, 25 C) with
+extracted parasitics. Because glitches are not counted and the macros have
+typical views only, the figure is an estimate.
 
 .. list-table:: Power at the workload, one instance (sign-off run of the release)
    :header-rows: 1
@@ -360,22 +360,22 @@ views only, so the figure is an estimate.
      - Source
    * - Four engines
      - 143.7
-     - 35.93 mW each, from the engine's own sign-off run
+     - 35.93 mW each, from the sign-off run of the engine
    * - Expander
      - 25.2
-     - its own sign-off run
+     - the sign-off run of the expander
    * - Eight banks
      - 71.9
      - 23.9 mW from their Liberty at the workload, plus the 6 mW per bank
        that the specification assumes, added by the analysis
-   * - Top's own cells
+   * - Top-level cells
      - 4.8
      -
    * - Total
      - 245.7
      - 351 mA per rail at 0.7 V
 
-Three instances draw about 737 mW, 1.05 A per rail. Spread evenly, one
+Three instances draw about 737 mW (1.05 A per rail). Spread evenly, one
 instance's current is about 6.3 mA per bump and rail.
 
 Resets
@@ -384,11 +384,11 @@ Resets
 ``rst_n`` (core, ``clk``) and ``presetn`` (APB, ``pclk``) are active low and
 asynchronous at the pins, both on the west edge. Each is synchronized in every
 clock domain that uses it by a synchronizer with asynchronous assertion and
-synchronous release, followed by two plain flops of the same domain, so a
-reset takes effect and ends on a clock edge for every flop. All other flops
+synchronous release, followed by two plain flops of the same domain. A
+reset therefore takes effect and ends on a clock edge for every flop. All other flops
 have a synchronous reset, because the kit's scan flop has no reset pin. The
-pins are timed only to their synchronizers, within one core period, so the
-chip's reset nets need no budget of their own, but they must be free of
+pins are timed only to their synchronizers, within one core period. The reset
+nets of the chip therefore need no separate budget, but they must be free of
 glitches.
 
 The chip must observe these rules:
@@ -457,11 +457,11 @@ Scan
 ----
 
 Every flop is a mux-scan flop except the reset synchronizer stages (8 cells).
-There are 25 chains, each with a top pin pair of its own, shifted at 100 MHz
+There are 25 chains, each with a dedicated pair of top pins, shifted at 100 MHz
 (10 ns) with ``scan_en`` = ``scan_mode`` = 1. Both ``clk`` and ``pclk`` run at
-10 ns in shift mode. No chain mixes clocks, so there are no lockup latches.
-The kit's scan flop has only an inverting output, so a chain of odd length
-returns its input inverted.
+10 ns in shift mode. Because no chain mixes clocks, there are no lockup latches.
+The scan flop of the kit has only an inverting output, and a chain of odd length
+therefore returns its input inverted.
 
 .. list-table:: Chains (routed databases of the release run)
    :header-rows: 1
@@ -511,7 +511,7 @@ returns its input inverted.
 The block holds 34,330 scan flops. The longest chain takes 1,737 shift cycles
 (17.4 us). ``make scan-flush`` passed on all 25 chains of the routed top in the
 release run (3,490 cycles at 10 ns). The constraints cover the functional
-and the shift mode. Capture has no constraint file of its own.
+and the shift mode. Capture has no separate constraint file.
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0.
 ``scan_out`` then follows the last flop of each chain and carries no test
@@ -523,8 +523,8 @@ Registers
 The APB3 slave is 32 bits wide with a 12-bit byte address (``apb_paddr``) and
 no wait states. Its register map, the error bits, ``irq`` and the crossing
 latencies are specified in :doc:`interface`, sections "APB registers",
-"APB behaviour" and "``irq``". The ``ID`` register reads 0x534D4301 in every
-instance, so software tells the three apart by their addresses only.
+"APB behaviour" and "``irq``". Because the ``ID`` register reads 0x534D4301 in
+every instance, software tells the three apart by their addresses only.
 
 Per instance
 ------------

@@ -10,8 +10,8 @@ Top ports
 ---------
 
 Budgets are the time taken outside the block, counted from the mean clock
-arrival at our port registers. Every output leaves a flop and every input
-enters one.
+arrival at our port registers. All outputs leave a flop and all inputs enter
+one.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ enters one.
      - south
      - 40% of the shift period
 
-The driver assumed on every input is BUFx4 and the load on every output is
+All inputs are assumed to be driven by a BUFx4, and all outputs to drive
 10 fF. The scan chain map is in :doc:`specification`.
 
 Report input
@@ -155,13 +155,13 @@ one client's report. A beat is taken at a rising ``clk`` edge where
 ``rpt_tvalid`` and ``rpt_tready`` are both high, and the sender must hold the
 beat until it is taken. ``rpt_tready`` falls when the report buffer has no
 free entry and while the core is in reset. There is no other back-pressure on
-the report stream, and a report is never refused for its contents: a bad
-report is taken whole and handled as below.
+the report stream, and a report is not refused for its contents. A bad report
+is taken whole and handled as below.
 
 Header
 ~~~~~~
 
-Beat 0 of every report is the header. Bits not listed are 0 and are ignored.
+Beat 0 of each report is the header. Bits not listed are 0 and are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,8 @@ Beat 0 of every report is the header. Bits not listed are 0 and are ignored.
    * - [12]
      - codebook
      - 0: bpsi = 5, bphi = 7, B = 3 beats per tone. 1: bpsi = 7, bphi = 9,
-       B = 4 beats per tone. Each report is unpacked with its own field.
+       B = 4 beats per tone. Each report is unpacked with the codebook field of
+       its header.
    * - [24:16]
      - tone count
      - 1 to 256, informational. A value other than the sounding's tone count
@@ -248,8 +249,8 @@ Reports are grouped into soundings by their token.
   header, since up to 128 beats wait in the report buffer ahead of it. A
   header that would open a sounding while ``CTRL.ENABLE`` is 0 is held by the
   parser until it is 1, and the report buffer takes up to 128 beats behind it.
-- Clients are expected in increasing order. A report for client c closes every
-  lower client that has not yet arrived as missing (CLIENT_MISSING, its tones
+- Clients are expected in increasing order. A report for client c closes all
+  lower clients that have not yet arrived as missing (CLIENT_MISSING, its tones
   filled).
 - A report is closed at exactly N tones. Tones missing at ``rpt_tlast`` are
   filled (TRUNCATED), and beats after tone N-1 are dropped up to
@@ -258,22 +259,22 @@ Reports are grouped into soundings by their token.
   whole (CLIENT_REPEAT).
 - A report with another token while a sounding is open closes the open
   sounding, filling all its missing clients (CLIENT_MISSING), and then opens a
-  new sounding with its own token.
+  new sounding with that token.
 - The sounding closes when client 3 is closed.
 - A report whose token equals that of the last closed sounding is dropped
-  whole (STALE) and opens nothing. Only that one token is remembered, so a
-  report two or more soundings late counts as another token under the rule
+  whole (STALE) and opens nothing. Only that one token is remembered. A report
+  two or more soundings late therefore counts as another token under the rule
   above.
 
-A filled client-tone is rebuilt from all-zero angle indices with codebook 0,
-so it is a valid V and not zeros. The exact fill value and every other detail
+A filled client-tone is rebuilt from all-zero angle indices with codebook 0.
+It is therefore a valid V and not zeros. The fill value and the other details
 of the error rules are in :doc:`expander`. None of these cases stalls the
 block.
 
 A write to ``TONES`` or ``CTRL`` reaches the report parser within 8 ``clk``
 cycles. A sounding whose opening header the parser reads at least 8 ``clk``
 cycles after the write completed sees the new value. To avoid a race, write
-``TONES`` only once ``STATUS[31:16]`` has counted every sounding whose reports
+``TONES`` only once ``STATUS[31:16]`` has counted all soundings whose reports
 were sent, and before the first report of the next sounding is sent.
 
 Precoder output
@@ -298,10 +299,10 @@ Precoder output
    * - ``prec_tlast``
      - high on beat 31
 
-Client c's precoder W is 8x2, one row per antenna. Let v0 and v1 be the two
-columns of the client's V, n0 the unit projection of v0 onto the null space of
-the other three clients' V, and n1 the unit vector of that null space that is
-orthogonal to n0. Then::
+The precoder W of client c is 8x2, one row per antenna. Let v0 and v1 be the
+two columns of the client's V, n0 the unit projection of v0 onto the null space
+of the other three clients' V, and n1 the unit vector of that null space that
+is orthogonal to n0. Then::
 
   W = [n0 e^(j arg b), n1 e^(j arg d)] [[cos phi, -sin phi], [sin phi, cos phi]]
 
@@ -313,17 +314,17 @@ this W to within the engine's fixed-point error.
 
 Tones leave in tone order within a sounding, and soundings in order. Once
 ``prec_tvalid`` is high the beat and its sideband stay unchanged until it is
-taken, except across a core reset. A core reset ends the stream at once: a tone
-cut by it is never completed, so the sink sees a tone without ``prec_tlast``,
-and every tone in flight is lost.
+taken, except across a core reset. A core reset ends the stream at once. A tone
+cut by it is not completed, and the sink sees that tone without
+``prec_tlast``. All tones in flight are lost.
 
 APB registers
 -------------
 
-APB3 in the ``pclk`` domain, 32-bit, byte addresses of 32-bit words. Every
-address not in the table, including addresses with ``apb_paddr[1:0]`` other
-than 0, answers with ``apb_pslverr`` and has no effect. Reads of unmapped
-addresses return 0.
+The registers are on a 32-bit APB3 in the ``pclk`` domain, at byte addresses
+of 32-bit words. Any address not in the table, including addresses with
+``apb_paddr[1:0]`` other than 0, answers with ``apb_pslverr`` and has no
+effect. Reads of unmapped addresses return 0.
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +421,11 @@ register (ID, STATUS, LATENCY0 to LATENCY3, CORDICS) is refused with
 APB behaviour
 ~~~~~~~~~~~~~
 
-- Zero wait states: ``apb_pready`` is 1 in every access phase, except while
-  the APB reset holds it low.
-- ``apb_prdata`` and ``apb_pslverr`` are registered from the setup phase, so a
-  register read returns its value at the edge that ends the setup phase.
+- There are no wait states. ``apb_pready`` is 1 in all access phases, except
+  while the APB reset holds it low.
+- ``apb_prdata`` and ``apb_pslverr`` are registered from the setup phase. A
+  register read therefore returns its value at the edge that ends the setup
+  phase.
 - ``apb_pslverr`` answers: an unmapped or unaligned address, a write to a
   read-only register, a ``TONES`` write of 0 or above 256, and a ``CTRL``
   write with [0] = 1 while the core is in reset. A refused write changes
@@ -465,23 +467,24 @@ Core reset, ``rst_n``:
   ``rpt_tready`` rises at the next edge.
 - ``STATUS[0]`` is set at the second ``pclk`` edge after ``rst_n`` falls and
   cleared at the fourth ``pclk`` edge after it rises. The ``CTRL`` check uses
-  the same flag, sampled at the edge that ends the setup phase, so a ``CTRL``
-  write of 1 is refused exactly when a STATUS read in its place would show
-  [0] = 1. A ``CTRL`` write that completes at the first, second or third
+  the same flag, sampled at the edge that ends the setup phase. A ``CTRL``
+  write of 1 is therefore refused exactly when a STATUS read in its place would
+  show [0] = 1. A ``CTRL`` write that completes at the first, second or third
   ``pclk`` edge after ``rst_n`` falls is accepted, and ENABLE keeps that value
   through the reset.
 - APB registers keep their values. STATUS[31:16] and the LATENCY figures
   return to their reset values.
 
-APB reset, ``presetn``: see "APB behaviour" above. The registers return to
-their reset values, the core finishes the sounding it has started, and no new
-sounding opens because ENABLE is 0.
+The port timing of the APB reset (``presetn``) is given under "APB
+behaviour" above. The registers return to their reset values, the core
+finishes the sounding it has started, and no new sounding opens because
+ENABLE is 0.
 
 Partition ports
 ---------------
 
-Every partition port is registered at the boundary on the partition side, and
-every top signal that feeds a partition leaves a top flop. Each signal port
+All partition ports are registered at the boundary on the partition side, and
+all top signals that feed a partition leave a top flop. Each signal port
 has 565 ps (60%) outside the partition and 376 ps (40%) inside, in both
 directions. The scan ports are straight wires.
 
@@ -605,9 +608,10 @@ Both partition types also have these ports:
      - Largest read latency seen, 0 when none
 
 An engine requests a bank only in a cycle whose registered ``rd_slot`` names
-it, and at most once every 5 cycles. The top registers the request (edge 1),
-the bank latches it (edge 2), the read and the 8:1 select share the next cycle
-and the select is registered (edge 3), and the engine's input flop takes it.
+it, and at most once every 5 cycles. The top registers the request (edge 1)
+and the bank latches it (edge 2). The read and the 8:1 select share the next
+cycle, the select is registered (edge 3), and the engine's input flop takes
+it.
 
 ``smc_expander``
 ~~~~~~~~~~~~~~~~
@@ -690,8 +694,8 @@ and the select is registered (edge 3), and the engine's input flop takes it.
      - 16
      - Completed soundings, wrapping
 
-Writes leave in this order: for each client-tone, column 0 then column 1,
-tones in order within a client, clients in the order they are closed.
+For each client-tone, column 0 is written before column 1. Tones are written
+in order within a client, and clients in the order they are closed.
 
 Credit protocol
 ~~~~~~~~~~~~~~~
@@ -704,7 +708,7 @@ The streams that cross a partition boundary (``rpt_`` into the expander,
   transfer spends one.
 - The receiver returns a one-cycle ``*_credit`` pulse for every entry it
   frees, and the sender adds one credit per pulse.
-- A credit counter therefore never exceeds the depth and never goes below 0.
+- A credit counter therefore stays between 0 and the depth.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +744,7 @@ The credits of both ends return to their reset values in the same core reset.
 A partition's ``rst_n`` input falls at the edge at which the top's core logic
 enters reset, and rises two edges before the top's core logic leaves it. A
 credit pulse that a partition sends as it enters reset therefore falls inside
-the top's own reset, and nothing reaches a partition that is still in reset.
+the top's reset, and nothing reaches a partition that is still in reset.
 
 Contention and ordering
 -----------------------
@@ -750,13 +754,13 @@ fixed as below, or the order is free where that is said.
 
 Bank write against an engine read in the same cycle
    The read wins and the write waits a cycle. Engine e may request only bank
-   (slot + 2e) mod 8, so all engine requests of one cycle go to banks of the
-   slot's parity. The two columns of a client-tone go to banks 2p and 2p + 1,
-   of opposite parity. In the next cycle the slot parity has changed, so a
-   write never waits more than one cycle.
+   (slot + 2e) mod 8. All engine requests of one cycle therefore go to banks
+   of the slot's parity. The two columns of a client-tone go to banks 2p and
+   2p + 1, of opposite parity. The slot parity changes in the next cycle, and a
+   write therefore waits at most one cycle.
 
 Two engines on one bank
-   Impossible: in one cycle the engines' slots (slot + 2e) mod 8 are four
+   Impossible. In one cycle the engines' slots (slot + 2e) mod 8 are four
    different banks, and an engine may request only its slot. The top RTL
    asserts that no two engines request one bank in a cycle.
 
@@ -781,7 +785,7 @@ Report while the previous sounding is still running
    is that of the sounding just closed is dropped whole with STALE.
 
 ERROR write-one-to-clear in the same cycle as a new event of that bit
-   The new event wins: the bit stays set, and so does ``irq`` if the bit is
+   The new event wins. The bit stays set, and so does ``irq`` if the bit is
    unmasked.
 
 ERROR read in the same cycle as a new event
@@ -799,7 +803,7 @@ Report beat in the first cycle after a core reset ends
    reset of both domains, and a core reset alone keeps it.
 
 Order of tones at the output
-   Fixed: the output mux drains the engines in dispatch order, and dispatch
+   Fixed. The output mux drains the engines in dispatch order, and dispatch
    goes in tone order.
 
 Order of the APB and core clocks

@@ -4,9 +4,10 @@ Specification
 Sadalmelik-SMC computes block-diagonalization precoders for a multi-user MIMO
 downlink. It serves four clients of two streams each on eight transmit
 antennas, over up to 256 feedback tones. The MAC sends one compressed
-beamforming report per client. We rebuild each client's 8x2 matrix V for every
-tone, null each client's precoder against the other three clients' V, and
-stream the four 8x2 precoders of every tone to the transmit steering memory.
+beamforming report per client. We rebuild the 8x2 matrix V of each client for
+every tone, null the precoder of each client against the V of the other three
+clients, and stream the four 8x2 precoders of every tone to the transmit
+steering memory.
 
 The block is built for ASAP7 and clocked at 941 ps (1.0627 GHz, a little
 above the 1.0625 GHz the chip asks for). It has two hardened partition types
@@ -84,12 +85,12 @@ figure and the margin where there is one.
        requirements estimated 21,000, 18,000 and 16,000 at R = 2)
      - routed: engine 38,621, expander 34,263
 
-R is ``ROT_CORDICS``, the number of rotation CORDICs per engine, a constant of
-``smc_pkg`` that may be 1 to 3. It is never overridden by a parameter, so the
-hardened engine's RTL is the one the top simulates. The engine's schedule sets
-R = 1 (see :doc:`engine`): a dependent rotation waits for the CORDIC pipeline,
-so a second CORDIC would not shorten the tone, and the single read port of
-``u_qacc`` could not feed it.
+R is ``ROT_CORDICS``, the number of rotation CORDICs per engine. It is a
+constant of ``smc_pkg`` that may be 1 to 3. No parameter overrides it, which
+keeps the top simulating the same engine RTL that is hardened. The engine
+schedule sets R = 1 (see :doc:`engine`). A second CORDIC would not shorten the
+tone, because a dependent rotation waits for the CORDIC pipeline, and the
+single read port of ``u_qacc`` could not feed it.
 
 Units and pipeline
 ------------------
@@ -149,7 +150,7 @@ Rates, in general and at R = 1:
   takes 1,876 and the engine RTL 1,980, so four engines give one tone about
   every 495 cycles against 512/R = 512 (482 ns).
 - The expander has 512/(4R) cycles per client-tone (128 at R = 1, 42 at
-  R = 3). It needs 32, so it never limits the rate.
+  R = 3). It needs 32 and therefore does not limit the rate.
 - An engine loads a tone in 40 cycles (eight reads, one every 5 cycles), which
   the ``u_vbuf`` ping-pong hides behind the previous tone.
 - A tone takes 32 beats on the output stream.
@@ -172,12 +173,12 @@ tone, so in-order output does not stall the engines (see :doc:`engine`).
 Memories
 --------
 
-All 18 macros are the kit's. Both types have a typical Liberty view only and
-no GDS, so their timing carries a 10% derate and every figure that rests on
-them is an estimate. The kit's simulation models do not fit (the 256x256 one
-is an empty stub and the 64x64 one has other ports), so we use our own
-behavioral models with the LEF's pins (``rtl/models/``). Every macro is used
-through its wrapper, ``smc_bank_ram`` or ``smc_tp_ram``.
+All 18 macros are taken from the kit. Both types have a typical Liberty view
+only and no GDS. Their timing therefore carries a 10% derate, and any figure
+that rests on them is an estimate. The simulation models of the kit do not fit
+(the 256x256 one is an empty stub and the 64x64 one has other ports), so we
+use our own behavioral models with the LEF pins (``rtl/models/``). Each macro
+is used through its wrapper, ``smc_bank_ram`` or ``smc_tp_ram``.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +254,8 @@ previous one frees, in the order it frees them. The rules are summarized here.
   "Contention and ordering").
 
 Where a long sounding follows a short one, its first tone still waits until
-three quarters of its reports are rebuilt. That turnaround is a figure of its
-own. For 256 tones after 64 at R = 1 the model gives 43,579 cycles from the
+three quarters of its reports are rebuilt. That turnaround is a separate
+figure. For 256 tones after 64 at R = 1 the model gives 43,579 cycles from the
 long sounding's first write to its first dispatch, and a gap of 14,810 cycles
 on the output (:doc:`top` gives every R).
 
@@ -302,7 +303,7 @@ pins. Each is synchronized in its own domain by ``smc_reset_sync`` (asynchronous
 assertion, synchronous release) and then passes through two ordinary flops
 before it is used as a synchronous reset, a gate enable or a status bit. A
 synchronizer's output falls asynchronously, and flops with a synchronous reset
-sample it as data, so without those two flops a fall near a clock edge would
+sample it as data. Without those two flops, a fall near a clock edge would
 reach some flops a cycle before others and could split a burst. With them,
 assertion and release both happen on a clock edge for every user.
 
@@ -313,8 +314,9 @@ that each side can tell a reset of both domains from a reset of one. Each side
 judges this from its own synchronized copies of the two pins, which stay low
 for about four edges after a pin rises. A reset of one domain that starts
 within that time after the other domain's reset ended can therefore be taken
-as a reset of both, so the chip keeps the spacing given in :doc:`integration`
-(section Resets).
+as a reset of both. To avoid this, the chip keeps the spacing given in
+:doc:`integration` (section Resets).
+
 Partitions receive the core reset as an ordinary synchronous input
 (``rst_n``), driven by a top flop and registered again at the partition's
 boundary. The top's own core logic leaves reset two cycles after the
@@ -328,7 +330,7 @@ A core reset alone:
 - resets the sounding count (``STATUS[31:16]``) and the latency figures,
 - leaves every APB register as it was, and refuses a ``CTRL.ENABLE`` write of
   1 with ``apb_pslverr``,
-- leaves the report framing known: if the reset cut a report, the rest of that
+- leaves the report framing known. If the reset cut a report, the rest of that
   report, up to its ``rpt_tlast``, is taken and discarded after the reset ends.
 
 An APB reset alone:
@@ -343,7 +345,7 @@ A reset of both domains returns everything to its reset value, and the first
 report beat after it is taken as a header.
 
 No port accepts a transfer while the logic behind it is in reset. This holds
-for the internal credit streams too: the top sends nothing to a partition that
+for the internal credit streams too. The top sends nothing to a partition that
 is still in reset, and the credit counters restart at the receiver's depth
 (see :doc:`interface`). Every clock gate opens while its domain is in reset
 (``smc_clock_gate`` ORs its enable with the reset), so that registers behind a
@@ -534,7 +536,7 @@ final routed utilization lands on the target. Until then the flow derives
 them from the synthesized area in the same way.
 
 The sizes synthesized at RTL freeze are the planned sizes from then on. They
-are at R = 1, which the engine's schedule set: at R = 1 the model's schedule
+are at R = 1, which the engine's schedule set. At R = 1 the model's schedule
 takes 1,876 cycles per tone and the engine RTL 1,980, against 2,048.
 
 .. list-table::
@@ -660,7 +662,7 @@ Structure
   the root buffer north to the middle, with a buffer every 120 um and one at
   its end. The two north engines hang on one buffer on the trunk's axis at the
   row of their pins, the two south engines on another, and the expander on a
-  buffer halfway along its path. Each pin has a buffer of its own beside it.
+  buffer halfway along its path. Each pin has a dedicated buffer beside it.
   The four engine legs are mirror images of each other about the die's
   center.
 - The legs, from the trunk's end to the partitions' pin buffers, run on M6
@@ -683,7 +685,7 @@ Structure
   80 um is therefore fed through buffers laid along that path every 60 um. The
   feed of a clock gate starts at the latest buffer up the branch from which
   its registers still meet the median register.
-- Each bank has a clock buffer of its own beside its pins, fed from the
+- Each bank has a dedicated clock buffer beside its pins, fed from the
   register tree next to the ungated leaf nearest to it. These buffers are
   balanced with the leaves.
 - Each leaf of the ungated register tree, and each bank buffer, that lies more

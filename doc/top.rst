@@ -6,9 +6,9 @@ stage of the report stream, the eight V banks (``u_bank0`` to ``u_bank7``) with
 their write buffer and read crossbar, the tone scheduler, the output mux, the
 APB register file and the crossings between ``pclk`` and ``clk``. The expander
 (``u_expander``) and the four engines (``u_engine0`` to ``u_engine3``) are
-instances of the hardened partitions. Every signal that the top sends to a
-partition leaves a top flop, and the partitions register their own ports, so
-no path crosses a boundary without a flop on each side.
+instances of the hardened partitions. Each signal that the top sends to a
+partition leaves a top flop, and the partitions register their ports. No path
+therefore crosses a boundary without a flop on each side.
 
 The RTL is in ``rtl/top``:
 
@@ -45,14 +45,14 @@ and ``rpt_tready`` are both high, registered once and passed to the expander's
 free entry of the expander's report buffer, starts with ``RPT_DEPTH`` (128)
 after reset, spends one per forwarded beat and gets one back with each
 ``rpt_credit`` pulse. Ready is computed for the next cycle from the credits
-left after this cycle's beat, so the stage never takes a beat that it cannot
+left after this cycle's beat. The stage therefore takes no beat that it cannot
 forward, and it runs at one beat per cycle while credits last.
 
 A core reset alone can cut a report in the middle. The MAC is not reset, so it
 still holds the next beat and sends the rest of the report once ``rpt_tready``
 rises again. We keep an in-report flag that is set by a beat without
 ``rpt_tlast`` and cleared by a beat with it. It is cleared only when both
-resets are asserted together, never by the core reset alone. If the flag is
+resets are asserted together, not by the core reset alone. If the flag is
 set while the core is in reset, the stage drops every beat after the reset up
 to and including the next ``rpt_tlast``, with ``rpt_tready`` high and without
 spending credits. The first report after power-up is never dropped, because
@@ -98,7 +98,7 @@ sounding after a core reset writes without waiting.
 
 The rule is stated on the in-order load frontier on purpose. When sounding
 ``k-1`` is short, the entry of client-tone ``i`` may last have been used by
-sounding ``k-2``, ``k-3`` or ``k-4``: for ``i = 256c + t`` with ``c > 0`` and
+sounding ``k-2``, ``k-3`` or ``k-4``. For ``i = 256c + t`` with ``c > 0`` and
 few tones, ``i / 4`` lies beyond sounding ``k-1``, and the entry's last user is
 the older sounding's client-tone ``i`` rotated right by 4, 6 or 8 bits. A rule
 that waits for one tone of sounding ``k-1`` only is then unsafe, because
@@ -110,15 +110,15 @@ sounding ``k-1`` is completely written before sounding ``k`` starts, so its
 tones dispatch and load independently of the waiting write.
 
 The top counts loads itself. Engine ``e`` receives the tones whose dispatch
-number is ``e`` modulo 4, loads them in job order and issues exactly eight
-read requests per tone, so every eighth request of engine ``e`` marks its next
+number is ``e`` modulo 4, loads them in job order and issues eight read
+requests per tone. Every eighth request of engine ``e`` then marks its next
 tone as loaded. The frontier advances over the dispatch numbers in order while
 the engine at the frontier has a loaded tone pending. The scheduler keeps the
 dispatch number of the first tone of the current and of the previous write
 sounding, and compares the frontier against them in 12-bit modular arithmetic.
 The scheduler takes a write into account in the cycle after its issue, and the
-comparison is registered, so a write is issued at the earliest two cycles
-after its entry reaches the head of the buffer.
+comparison is registered. A write is therefore issued at the earliest two
+cycles after its entry reaches the head of the buffer.
 
 Proof in the model
 ~~~~~~~~~~~~~~~~~~
@@ -177,7 +177,7 @@ soundings, together with back-to-back soundings of 2 and of 5 tones, are run
 again with up to 3,000 or 10,000 random cycles added to each tone's
 computation, so that engines load out of turn (216 runs for each R), and again
 no entry is overwritten early. The rule that waits for the single tone
-(``--rule tone``) fails these runs: four or five entries of the 5-tone
+(``--rule tone``) fails these runs. Four or five entries of the 5-tone
 soundings are overwritten for each R, for example sounding 8's client 1, tone
 0 over the last tone of sounding 5.
 
@@ -214,10 +214,10 @@ decoded into registers in the cycle after it arrives.
 Engine reads always win. The head is written in a cycle in which no engine
 requests its bank. If an engine does, the write waits. All four engines
 request slots of the same parity in a cycle, and the parity changes every
-cycle, so a write waits at most one cycle for its bank. The bank samples the
-write data one cycle after the issue, and the entry leaves the buffer at that
-edge. A write is therefore issued at most every fourth cycle, well above the
-expander's one column per 16 cycles.
+cycle. A write waits at most one cycle for its bank. The bank samples the write
+data one cycle after the issue, and the entry leaves the buffer at that edge. A
+write is therefore issued at most every fourth cycle, well above the expander's
+one column per 16 cycles.
 
 A tone is ready for dispatch when all four clients have written both its
 columns. The scheduler counts the tones written per client and takes the
@@ -230,19 +230,19 @@ Dispatch and output order
 
 Ready tones are dispatched in tone order within a sounding and in sounding
 order. A free-running 12-bit dispatch counter, carried across soundings and
-cleared only by the core reset, selects the engine: the tone with dispatch
+cleared only by the core reset, selects the engine. The tone with dispatch
 number ``n`` goes to engine ``n mod 4``. Short soundings therefore use all four
 engines. A tone is dispatched only when the engine in turn has a job credit
-(``JOB_DEPTH`` per engine); the scheduler never skips an engine. A job carries
-the tone (``job_tone``) and the sounding number modulo 5 (``job_sounding``)
-from which the engine derives the rows.
+(``JOB_DEPTH`` per engine), and the scheduler never skips an engine. A job
+carries the tone (``job_tone``) and the sounding number modulo 5
+(``job_sounding``) from which the engine derives the rows.
 
 Each engine has a receive queue of ``PC_DEPTH`` (8) beats in the top and a
 credit returned with ``pc_credit`` for each beat that leaves it. The output mux
 drains the queues in dispatch order. It starts at engine 0 after a core reset,
 takes beats from one engine until the beat with ``pc_last`` has left and then
 moves to the next engine. The precoder stream is therefore in tone order and
-in sounding order. The output register is the AXI4-Stream master: it holds a
+in sounding order. The output register is the AXI4-Stream master. It holds a
 beat while ``prec_tready`` is low and loads the next beat in the cycle that
 the current one is taken.
 
@@ -276,7 +276,7 @@ Registers
 ---------
 
 The register file is in the ``pclk`` domain. Addresses are byte addresses of
-32-bit words. Every access has zero wait states: ``apb_pready`` is high except
+32-bit words. Accesses have zero wait states, and ``apb_pready`` is high except
 during an APB reset and the first cycle after it. Read data and
 ``apb_pslverr`` are registered from the setup phase.
 
@@ -390,7 +390,7 @@ synchronous reset, as clock-gate reset or as status. Assertion is therefore
 synchronous too, and every flop of a domain sees the reset at the same edge. A
 beat on either stream is never half cleared. ``scan_mode`` bypasses the
 synchronizers. No port accepts a transfer while the logic behind it is in
-reset: ``rpt_tready`` and ``prec_tvalid`` are low during a core reset and
+reset. ``rpt_tready`` and ``prec_tvalid`` are low during a core reset and
 ``apb_pready`` is low during an APB reset.
 
 .. list-table::
@@ -425,24 +425,24 @@ reset: ``rpt_tready`` and ``prec_tvalid`` are low during a core reset and
 A write to CTRL whose setup phase starts at or after the second ``pclk`` edge
 after ``rst_n`` falls completes with ``apb_pslverr``. A write that completes
 with OKAY before then sets ENABLE, which the core sees as a level once it
-leaves reset, so no request is lost.
+leaves reset. No request is therefore lost.
 
-The top releases its own core logic two cycles after the partitions' ``rst_n``
+The top releases its core logic two cycles after the partitions' ``rst_n``
 inputs rise, so that the first beat, job or credit reaches a partition that is
-already out of reset. Every partition's ``rst_n`` comes from its own top flop.
+already out of reset. Each partition's ``rst_n`` comes from a separate top flop.
 
 A core reset alone drops everything in flight in the core: the write buffer,
 the scheduler and its counters, the bank requests, the receive queues and the
 output register. ``rpt_tready`` and ``prec_tvalid`` stay low until it ends.
-The slot map restarts at sounding 0, the dispatch counter and the output mux
-at engine 0, and the banks' stale contents are never read, because the first
-sounding after the reset writes every entry it uses before dispatching it. The
-APB registers keep their values, and STATUS[0] reads 1 during the reset. The
-in-report flag survives, as described under report input.
+The slot map restarts at sounding 0, and the dispatch counter and the output
+mux restart at engine 0. The stale contents of the banks are never read,
+because the first sounding after the reset writes each entry it uses before
+dispatching it. The APB registers keep their values, and STATUS[0] reads 1
+during the reset. The in-report flag survives, as described under report input.
 
 An APB reset alone returns the registers to their defaults and holds
-``apb_pready`` low. ERROR and IRQ_MASK are cleared, so ``irq`` falls, and
-events that occur during the reset are lost. ENABLE returns to 0, which stops
+``apb_pready`` low. ERROR and IRQ_MASK are cleared and ``irq`` falls. Events
+that occur during the reset are lost. ENABLE returns to 0, which stops
 new soundings from opening, and TONES returns to 256. The core finishes the
 sounding it has started with the tone count that the expander sampled at its
 first header.
@@ -464,13 +464,13 @@ Scan
 
 The top's own chains (0 to 3 on ``clk``, 4 on ``pclk``) are stitched by the
 flow, so ``scan_out[4:0]`` are tied to 0 in the RTL. Each partition's
-``scan_in`` and ``scan_out`` are wired straight to the top pins: engine ``e``
-to chains ``5 + 4e`` to ``8 + 4e``, the expander to chains 21 to 24.
+``scan_in`` and ``scan_out`` are wired straight to the top pins. Engine ``e``
+uses chains ``5 + 4e`` to ``8 + 4e``, and the expander uses chains 21 to 24.
 
 Unit bench
 ----------
 
-``tb/unit/top`` holds a bench of the top with stand-in partitions. The
+``tb/unit/top`` holds a testbench of the top with stand-in partitions. The
 expander stand-in writes tagged columns for twelve soundings of 256, 64, 256,
 2, 2, 2, 2, 5, 5, 5, 250 and 256 tones. The engine stand-in loads each tone
 under the slot rule, checks all eight columns against the tags and sends 32
