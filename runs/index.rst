@@ -24,7 +24,9 @@ mended by threshold voltage) and :doc:`routed-slew` (the top rebuilt from its
 ECO with a slew pass on the routed wires) and :doc:`release-1.0` (every level
 built from a clean clone with an empty build folder and signed off, the
 release run) and :doc:`slvt-share` (the SLVT share check that fails above the
-limit, run by ``make signoff`` from a clean clone).
+limit, run by ``make signoff`` from a clean clone) and :doc:`signoff-slvt`
+(that ``make signoff`` finished at a later commit, with the top's SLVT share
+on its final netlist).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -410,6 +412,16 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - 5,857.7 (51.2%)
+   * - :doc:`signoff-slvt`
+     - smc_top
+     - final netlist, after the routed ECO, the slew pass and the
+       threshold-voltage stage
+     - +17.4
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (router)
+     - not read out
 
 .. toctree::
    :hidden:
@@ -432,3 +444,4 @@ area after the stage, macros excluded.
    routed-slew
    release-1.0
    slvt-share
+   signoff-slvt

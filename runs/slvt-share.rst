@@ -107,8 +107,9 @@ in ``make ci`` of this commit:
 
     FAIL slvt share planted: 40.00% of 10 cells, limit 35.0%
 
-No record gives the released top's share. The last that gives a top's share
-is :doc:`clock-structure`: 5.7% of 32,717 cells, from the routing metrics,
+This run gave no share for the released top. :doc:`signoff-slvt` finished
+the same ``make signoff`` and gives it. The last earlier record with a top's
+share is :doc:`clock-structure`: 5.7% of 32,717 cells, from the routing metrics,
 which count with the same rule as the check (tap, filler and decap cells
 left out). The released top was built later, with slew buffers and a
 threshold-voltage stage that trades hold-critical cells to slower flavours.

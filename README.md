@@ -40,7 +40,7 @@ column names the run that first gave each figure.
 | Clock slew at TT | 60 ps | every level passes sign-off | empty build folder and routed slew, sign-off |
 | Slew at SS, TT and FF | 0.32 ns | every level passes sign-off; top at most 0.279 ns at SS | empty build folder and routed slew, sign-off |
 | Port skew at the top's port registers | 5% of the period (47.05 ps) | passes at SS, TT and FF | routed slew, sign-off |
-| SLVT share | at most 35% | engine 15.65%, expander 10.68% (final netlists, SLVT share check); top 5.7% (routed metrics of an earlier top, not yet of the released one) | SLVT share; clock structure |
+| SLVT share | at most 35% | engine 15.65%, expander 10.68%, top 5.68% (final netlists, SLVT share check) | SLVT share; SLVT share of the released top |
 | Utilization, square outlines | engine 54%, expander 52% | 53.4% and 51.2% (routed) | partition rebuild |
 | Channels between partitions | at most 12 um | 11.7 um | top route |
 | Top outline, aspect ratio | 1:1 to 1.3:1 | 414.18 x 368.82 um, 1.12:1 | RTL freeze |
@@ -53,7 +53,9 @@ column names the run that first gave each figure.
 Figures come from the runs in [runs/](runs/index.rst): the release record
 (every level built from an empty build folder at commit 183fb67 and signed
 off, with every own check), the SLVT share record (`make signoff` from a clean
-clone at commit 107c160, the first with the failing SLVT check), the routed slew
+clone at commit 107c160, the first with the failing SLVT check) and the record
+of the released top's SLVT share (the same `make signoff` finished at commit
+294ba70, whose flow inputs are unchanged), the routed slew
 record (the top rebuilt from its routed ECO with the flow of commit 5711f75,
 signed off, and its `make flat`), the empty build folder record (both
 partitions built from an empty build folder at commit da7314f and signed off),
@@ -74,8 +76,9 @@ clone, which has no locked copy of the limits beside it, and passed at every
 level when run on its own in the working checkout of the same commit. Power
 at the workload is 245.7 mW at TT. The run record "Release 1.0" lists what it
 did not check. The SLVT share check that fails above 35% came after the
-release; the run record "SLVT share check" ran it on netlists rebuilt with
-the release's flow inputs.
+release; the run records "SLVT share check" and "SLVT share of the released
+top" ran it on netlists of every level rebuilt with the release's flow
+inputs.
 
 ## Layout of the repository
 
