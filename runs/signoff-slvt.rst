@@ -59,8 +59,12 @@ Run
      - 07:01
      - 07:01
      - exit 0
-   * - ``smc_top`` GDS, then its sign-off and the own checks
+   * - ``smc_top`` GDS and picture
      - 07:01
+     - 07:17
+     - 16 min
+   * - ``smc_top`` sign-off, 10 jobs, and the own checks beside it
+     - 07:17
      - not finished
      - still running when this record was written
 
@@ -126,12 +130,80 @@ the same flow inputs and matches :doc:`routed-slew` in every figure above.
 It rounds to the 5.7% that :doc:`clock-structure` gave from the routing
 metrics of an earlier top. Tap cells, fillers and decaps are not counted.
 
+Checks after the flow
+---------------------
+
+The floorplan checks and ``make flat`` finished before this record was
+written. The floorplan checks passed at every level (``smc_engine at final:
+0 of 15 items failed``, the expander the same, ``smc_top at final: 0 of 53
+items failed``). ``make flat`` passed in both modes at SS, TT and FF with the
+figures of :doc:`routed-slew` and :doc:`release-1.0`: setup at SS +14.7 ps in
+the top, +55.9 across a boundary and +48.8 inside a partition, hold at FF
++5.8, +9.3 (functional) or +7.3 (shift) and +4.4, insertion 584.7 ps and skew
+68.8 ps at SS.
+
+This is the first ``make flat`` on a routed top that writes the slack of each
+partition port group. Setup is at SS and hold at FF, functional mode, slack
+and the time used outside the partition in ps:
+
+.. code-block:: text
+
+    func_ss_ports.rpt
+    level         group   dir     setup_ps instance      hold_ps instance    outside_min outside_max
+    smc_engine    cfg_    input      309.5 u_engine1       233.0 u_engine0       191.4     332.5
+    smc_engine    job_    output     334.1 u_engine3       185.5 u_engine0       308.9     489.9
+    smc_engine    job_    input      401.7 u_engine3        98.4 u_engine2        62.2     258.2
+    smc_engine    pc_     input      347.2 u_engine0       207.8 u_engine3       183.5     332.2
+    smc_engine    pc_     output     181.8 u_engine2        83.4 u_engine3       208.6     623.2
+    smc_engine    rd_     output      55.9 u_engine3       184.0 u_engine0       344.1     754.6
+    smc_engine    rd_     input      328.5 u_engine0        76.9 u_engine2        49.9     332.5
+    smc_engine    rst_n   input      277.7 u_engine3       320.2 u_engine0       280.0     335.4
+    smc_engine    scan_   input      358.4 u_engine1        none -              -503.5    -149.8
+    smc_engine    sts_    output     235.3 u_engine3       200.0 u_engine2        16.4     591.6
+    smc_engine    scan_   output     334.1 u_engine0        none -                57.1     417.6
+    smc_expander  cfg_    input      546.2 u_expander      124.0 u_expander       79.4      99.6
+    smc_expander  rpt_    output     335.3 u_expander      174.3 u_expander      418.6     424.3
+    smc_expander  rpt_    input      491.5 u_expander      137.9 u_expander       85.5     146.0
+    smc_expander  rst_n   input      502.5 u_expander      187.2 u_expander      125.0     130.8
+    smc_expander  scan_   input      467.3 u_expander       none -              -331.0    -255.4
+    smc_expander  sts_    output     474.7 u_expander      150.0 u_expander        3.1     346.8
+    smc_expander  wr_     output     347.6 u_expander      121.1 u_expander      236.4     395.9
+    smc_expander  wr_     input      464.3 u_expander      224.3 u_expander      186.2     191.8
+    smc_expander  scan_   output     373.2 u_expander       none -               313.4     340.1
+
+    func_ff_ports.rpt
+    level         group   dir     setup_ps instance      hold_ps instance    outside_min outside_max
+    smc_engine    cfg_    input      549.2 u_engine1       111.1 u_engine0       110.9     217.8
+    smc_engine    job_    output     562.9 u_engine1        94.0 u_engine0       202.6     317.8
+    smc_engine    job_    input      612.5 u_engine3        23.3 u_engine2        27.1     161.4
+    smc_engine    pc_     input      589.4 u_engine0        97.3 u_engine3       100.0     196.4
+    smc_engine    pc_     output     489.1 u_engine2        43.6 u_engine3       154.7     376.7
+    smc_engine    rd_     output     393.2 u_engine3       103.5 u_engine0       243.4     482.6
+    smc_engine    rd_     input      582.9 u_engine3         9.3 u_engine2        11.4     196.4
+    smc_engine    rst_n   input      529.1 u_engine3       148.6 u_engine0       149.4     218.3
+    smc_engine    scan_   input      550.4 u_engine1        none -              -341.8     -71.3
+    smc_engine    sts_    output     493.7 u_engine3        94.8 u_engine0         7.7     388.2
+    smc_engine    scan_   output     558.5 u_engine0        none -                30.0     286.8
+    smc_expander  cfg_    input      726.0 u_expander       38.1 u_expander       40.2      48.7
+    smc_expander  rpt_    output     613.6 u_expander       62.1 u_expander      229.2     239.5
+    smc_expander  rpt_    input      696.7 u_expander       48.7 u_expander       50.6      80.6
+    smc_expander  rst_n   input      704.7 u_expander       67.3 u_expander       63.9      65.0
+    smc_expander  scan_   input      634.6 u_expander       none -              -220.6    -152.0
+    smc_expander  sts_    output     680.5 u_expander       54.5 u_expander       -2.7     170.9
+    smc_expander  wr_     output     604.9 u_expander       45.2 u_expander      142.2     228.9
+    smc_expander  wr_     input      677.9 u_expander       89.0 u_expander      100.6     101.7
+    smc_expander  scan_   output     598.6 u_expander       none -               190.3     229.8
+
+The scan ports have no hold figure in functional mode, where their bound is
+one core period and hold is not checked. The partition budgets' flat tables
+have not yet been rewritten from these reports.
+
 Not run
 -------
 
-- When this record was written, the top's GDS, its sign-off, the floorplan
-  checks, ``make flat`` with its faults, the netlist bench, the scan flush
-  and the four-state check of this ``make signoff`` had not finished, so
-  their results are not given here. The release run gave them on the same
-  flow inputs (:doc:`release-1.0`).
+- When this record was written, the top's sign-off, the faults of ``make
+  flat``, the netlist bench, ``make vt-share`` inside ``make signoff``, the
+  scan flush and the four-state check had not finished, so their results are
+  not given here. The release run gave them on the same flow inputs
+  (:doc:`release-1.0`).
 - ``make handoff`` was not run.
