@@ -275,7 +275,8 @@ A write to ``TONES`` or ``CTRL`` reaches the report parser within 8 ``clk``
 cycles. A sounding whose opening header the parser reads at least 8 ``clk``
 cycles after the write completed sees the new value. To avoid a race, write
 ``TONES`` only once ``STATUS[31:16]`` has counted all soundings whose reports
-were sent, and before the first report of the next sounding is sent.
+were sent, and at least 8 ``clk`` cycles before the first report of the next
+sounding is sent.
 
 Precoder output
 ---------------
@@ -358,7 +359,8 @@ effect. Reads of unmapped addresses return 0.
      - 0x00000000
      - [0] core in reset, [1] busy (any engine, the expander, the scheduler or
        the output mux), [31:16] soundings whose V has been completely written
-       since the core reset, wrapping. Their precoders leave later.
+       since the core reset, wrapping. A sounding's first precoders can leave
+       before it is counted, and its last ones leave after.
    * - 0x010
      - ERROR
      - RW1C
