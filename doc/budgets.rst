@@ -314,23 +314,19 @@ because it does not depend on the period.
 Slack across the boundary, flat
 -------------------------------
 
-These tables are from the flat timing of "Clock structure": the routed
-netlists and extracted parasitics of all three levels, with the top's
-constraints as they are for that run. ``make flat`` then reported only the
-worst path of each class (inside a partition, across a boundary, in the top),
-so the slack of each group was computed with OpenSTA on the same inputs, as the
-worst path through the group's partition pins, one mode and corner a session.
-``make flat`` now writes the same columns for every mode and corner that it
-times (``build/checks/flat/MODE_CORNER_ports.rpt``); the tables have not yet
-been taken from it on a later build. The
-libraries and constraints were read as ``make flat`` reads them. The flop
-libraries are its copies, in which the first conditional falling arc of each
-clock gate has lost its condition, so that the registers behind the gates are
-clocked in shift mode. The port budgets count from the mean clock arrival at
-the top's own registers. The worst figure of each column equals the worst path
-across a boundary that ``make flat`` reports for the same mode and corner
-(setup +22.7 ps at SS and hold -3.3 ps at FF in functional mode, +589.2 ps
-and -3.3 ps in shift mode).
+These tables are from ``make flat`` on the released top (run record "SLVT
+share of the released top"): the routed netlists and extracted parasitics of
+all three levels, with the top's constraints as released. For each mode and
+corner ``make flat`` writes the worst path through each group's partition
+pins to ``build/checks/flat/MODE_CORNER_ports.rpt``, and the tables are taken
+from those reports. The flop libraries are the copies that ``make flat``
+reads, in which the first conditional falling arc of each clock gate has lost
+its condition, so that the registers behind the gates are clocked in shift
+mode. The port budgets count from the mean clock arrival at the top's own
+registers. The worst figure of each column equals the worst path across a
+boundary that ``make flat`` reports for the same mode and corner (setup
++55.9 ps at SS and hold +9.3 ps at FF in functional mode, +612.7 ps and
++7.3 ps in shift mode).
 
 "Outside used" is the time taken outside the partition on the worst setup path
 through each pin, counted from the partition's mean register arrival in the
@@ -342,7 +338,7 @@ column or in the functional hold column. For an engine group the worst of the
 four engines is given, with the engine's number in brackets. All figures are
 in ps.
 
-.. list-table:: ``smc_engine`` ports, flat (flat timing of "Clock structure")
+.. list-table:: ``smc_engine`` ports, flat (run record "SLVT share of the released top")
    :header-rows: 1
    :widths: 10 7 15 15 15 15 23
 
@@ -355,83 +351,83 @@ in ps.
      - Outside used, func, SS
    * - ``job_``
      - in
-     - +497.4 (3)
-     - -3.3 (1)
-     - +9,556.4 (3)
-     - -3.3 (1)
-     - 115.3 to 202.7
+     - +401.7 (3)
+     - +23.3 (2)
+     - +9,460.7 (3)
+     - +23.3 (2)
+     - 62.2 to 258.2
    * - ``job_``
      - out
-     - +358.2 (3)
-     - +114.2 (2)
-     - +9,417.2 (3)
-     - +114.2 (2)
-     - 338.0 to 404.8
+     - +334.1 (3)
+     - +94.0 (0)
+     - +9,393.1 (3)
+     - +94.0 (0)
+     - 308.9 to 489.9
    * - ``rd_``
      - in
-     - +306.8 (3)
-     - +3.3 (1)
-     - +9,365.8 (3)
-     - +3.3 (1)
-     - 289.7 to 359.9
+     - +328.5 (0)
+     - +9.3 (2)
+     - +9,387.5 (0)
+     - +9.3 (2)
+     - 49.9 to 332.5
    * - ``rd_``
      - out
-     - +22.7 (2)
-     - +124.6 (0)
-     - +9,081.7 (2)
-     - +124.6 (0)
-     - 638.8 to 734.1
+     - +55.9 (3)
+     - +103.5 (0)
+     - +9,114.9 (3)
+     - +103.5 (0)
+     - 344.1 to 754.6
    * - ``pc_``
      - in
-     - +279.0 (2)
-     - +58.6 (1)
-     - +9,338.0 (2)
-     - +58.6 (1)
-     - 155.8 to 364.5
+     - +347.2 (0)
+     - +97.3 (3)
+     - +9,406.2 (0)
+     - +97.3 (3)
+     - 183.5 to 332.2
    * - ``pc_``
      - out
-     - +138.9 (2)
-     - +62.4 (3)
-     - +9,197.9 (2)
-     - +62.4 (3)
-     - 466.0 to 587.3
+     - +181.8 (2)
+     - +43.6 (3)
+     - +9,240.8 (2)
+     - +43.6 (3)
+     - 208.6 to 623.2
    * - ``cfg_``
      - in
-     - +306.9 (3)
-     - +102.7 (0)
-     - +9,365.9 (3)
-     - +102.7 (0)
-     - 227.7 to 336.5
+     - +309.5 (1)
+     - +111.1 (0)
+     - +9,368.5 (1)
+     - +111.1 (0)
+     - 191.4 to 332.5
    * - ``sts_``
      - out
-     - +310.9 (1)
-     - +103.4 (2)
-     - +589.2 (3)
-     - +103.4 (2)
-     - 239.2 to 453.6
+     - +235.3 (3)
+     - +94.8 (0)
+     - +612.7 (3)
+     - +94.8 (0)
+     - 16.4 to 591.6
    * - ``scan_``
      - in
-     - +391.1 (1)
+     - +358.4 (1)
      - none
-     - +5,384.0 (1)
-     - +1.2 (3)
+     - +5,322.9 (1)
+     - +7.3 (3)
      - none
    * - ``scan_``
      - out
-     - +397.1 (0)
+     - +334.1 (0)
      - none
-     - +5,388.5 (0)
-     - +111.8 (3)
+     - +5,357.0 (0)
+     - +98.4 (3)
      - none
    * - ``rst_n``
      - in
-     - +271.5 (1)
-     - +125.4 (0)
-     - +9,330.5 (1)
-     - +125.4 (0)
-     - 311.0 to 390.3
+     - +277.7 (3)
+     - +148.6 (0)
+     - +9,336.7 (3)
+     - +148.6 (0)
+     - 280.0 to 335.4
 
-.. list-table:: ``smc_expander`` ports, flat (flat timing of "Clock structure")
+.. list-table:: ``smc_expander`` ports, flat (run record "SLVT share of the released top")
    :header-rows: 1
    :widths: 10 7 15 15 15 15 23
 
@@ -444,93 +440,90 @@ in ps.
      - Outside used, func, SS
    * - ``rpt_``
      - in
-     - +473.7
-     - +29.3
-     - +9,532.7
-     - +29.3
-     - 205.8
+     - +491.5
+     - +48.7
+     - +9,550.5
+     - +48.7
+     - 85.5 to 146.0
    * - ``rpt_``
      - out
-     - +313.6
-     - +94.6
-     - +9,372.6
-     - +94.6
-     - 377.3
+     - +335.3
+     - +62.1
+     - +9,394.3
+     - +62.1
+     - 418.6 to 424.3
    * - ``wr_``
      - in
-     - +463.4
-     - +85.1
-     - +9,522.4
-     - +85.1
-     - 231.9
+     - +464.3
+     - +89.0
+     - +9,523.3
+     - +89.0
+     - 186.2 to 191.8
    * - ``wr_``
      - out
-     - +341.8
-     - +27.9
-     - +9,400.8
-     - +27.9
-     - 361.0
+     - +347.6
+     - +45.2
+     - +9,406.6
+     - +45.2
+     - 236.4 to 395.9
    * - ``cfg_``
      - in
-     - +524.5
-     - +37.4
-     - +9,583.5
-     - +37.4
-     - 155.8
+     - +546.2
+     - +38.1
+     - +9,605.2
+     - +38.1
+     - 79.4 to 99.6
    * - ``sts_``
      - out
-     - +545.9
-     - +32.8
-     - +772.9
-     - +32.8
-     - 207.6
+     - +474.7
+     - +54.5
+     - +773.3
+     - +54.5
+     - 3.1 to 346.8
    * - ``scan_``
      - in
-     - +448.4
+     - +467.3
      - none
-     - +5,409.8
-     - +126.9
+     - +5,410.2
+     - +145.9
      - none
    * - ``scan_``
      - out
-     - +425.7
+     - +373.2
      - none
-     - +5,450.9
-     - +244.3
+     - +5,418.0
+     - +255.3
      - none
    * - ``rst_n``
      - in
-     - +486.7
-     - +72.1
-     - +9,545.7
-     - +72.1
-     - 187.2
+     - +502.5
+     - +67.3
+     - +9,561.5
+     - +67.3
+     - 125.0 to 130.8
 
 The latency and sounding-count outputs of the ``sts_`` group end on the
 first flops of the top's synchronizers into ``pclk``. That crossing keeps its
 bound of one core period in shift mode, which sets the group's shift
 figure.
 
-Every group meets setup in both modes, and one group misses hold at FF. The
-groups nearest their limits are the following.
+Every group meets setup and hold in both modes. The groups nearest their
+limits are the following.
 
-- Engine 2's ``rd_req_bank[0]`` into the crossbar's bank enable is the
-  tightest setup path and meets by 22.7 ps. The top takes 638.8 to 734.1 ps
-  outside on the request ports of all four engines, over its 564.6 ps,
-  because the bank decode sits before its register. The engines leave at
-  least 186.6 ps of their own share, which covers it.
+- Engine 3's ``rd_req_bank[1]`` into the crossbar's bank enable is the
+  tightest setup path and meets by 55.9 ps. The top takes 344.1 to 754.6 ps
+  outside on the request ports of the four engines, up to 190 ps over its
+  564.6 ps, because the bank decode sits before its register. The engines'
+  own share covers the difference.
 - A west engine's ``pc_`` outputs reach the output mux at the east edge.
-  Engine 2 takes 587.3 ps outside, over its 564.6 ps, and still meets setup
-  by 138.9 ps.
-- Hold misses at FF on ``job_sounding[2]`` into engine 1 by 3.3 ps in both
-  modes, from the scheduler's ``job_sounding[8]``. The engines' hold was
-  closed against data that changes no earlier than their mean clock arrival,
-  but flat the top's job register is clocked at 287.0 ps and engine 1's
-  register at 373.6 ps at FF. The response ports meet hold by 3.3 ps at
-  least (``rd_rsp_valid`` into engine 1).
-- The scan ports meet their functional bound by at least 391.1 ps and the
-  shift budget by at least 5,384.0 ps. Hold on engine 3's scan inputs in
-  shift mode is met by only 1.2 ps (``scan_in[20]``).
+  They take up to 623.2 ps outside, over the 564.6 ps budget, and engine 2
+  still meets setup by 181.8 ps.
+- The tightest hold at FF is the crossbar's return register into engine 2's
+  ``rd_rsp_data[37]``, met by 9.3 ps. The job ports meet hold by 23.3 ps
+  at least (engine 2).
+- The scan ports meet their functional bound by at least 334.1 ps and the
+  shift budget by at least 5,322.9 ps. Hold on engine 3's scan inputs in
+  shift mode is met by 7.3 ps (``scan_in[20]``).
 
 The flat tables stand until the top or a partition is rebuilt, and the inside
 tables until a partition is rebuilt.

@@ -196,7 +196,55 @@ and the time used outside the partition in ps:
 
 The scan ports have no hold figure in functional mode, where their bound is
 one core period and hold is not checked. The partition budgets' flat tables
-have not yet been rewritten from these reports.
+are taken from these reports and the two of shift mode below.
+
+.. code-block:: text
+
+    shift_ss_ports.rpt
+    level         group   dir     setup_ps instance      hold_ps instance    outside_min outside_max
+    smc_engine    cfg_    input     9368.5 u_engine1       233.0 u_engine0       191.4     332.5
+    smc_engine    job_    output    9393.1 u_engine3       185.5 u_engine0       308.9     489.9
+    smc_engine    job_    input     9460.7 u_engine3        98.4 u_engine2        62.2     258.2
+    smc_engine    pc_     input     9406.2 u_engine0       207.8 u_engine3       183.5     332.2
+    smc_engine    pc_     output    9240.8 u_engine2        83.4 u_engine3       208.6     623.2
+    smc_engine    rd_     output    9114.9 u_engine3       184.0 u_engine0       344.1     754.6
+    smc_engine    rd_     input     9387.5 u_engine0        76.9 u_engine2        49.9     332.5
+    smc_engine    rst_n   input     9336.7 u_engine3       320.2 u_engine0       280.0     335.4
+    smc_engine    scan_   input     5322.9 u_engine1        60.1 u_engine3      4052.3    4406.0
+    smc_engine    sts_    output     612.7 u_engine3       200.0 u_engine2       309.1    9253.4
+    smc_engine    scan_   output    5357.0 u_engine0       180.3 u_engine3      4094.5    4455.5
+    smc_expander  cfg_    input     9605.2 u_expander      124.0 u_expander       79.4      99.6
+    smc_expander  rpt_    output    9394.3 u_expander      174.3 u_expander      418.6     424.3
+    smc_expander  rpt_    input     9550.5 u_expander      137.9 u_expander       85.5     146.0
+    smc_expander  rst_n   input     9561.5 u_expander      187.2 u_expander      125.0     130.8
+    smc_expander  scan_   input     5410.2 u_expander      267.4 u_expander     4224.9    4300.5
+    smc_expander  sts_    output     773.3 u_expander      150.0 u_expander      264.7    9072.1
+    smc_expander  wr_     output    9406.6 u_expander      121.1 u_expander      236.4     395.9
+    smc_expander  wr_     input     9523.3 u_expander      224.3 u_expander      186.2     191.8
+    smc_expander  scan_   output    5418.0 u_expander      428.6 u_expander     4324.3    4375.2
+
+    shift_ff_ports.rpt
+    level         group   dir     setup_ps instance      hold_ps instance    outside_min outside_max
+    smc_engine    cfg_    input     9608.2 u_engine1       111.1 u_engine0       110.9     217.8
+    smc_engine    job_    output    9621.9 u_engine1        94.0 u_engine0       202.6     317.8
+    smc_engine    job_    input     9671.5 u_engine3        23.3 u_engine2        27.1     161.4
+    smc_engine    pc_     input     9648.4 u_engine0        97.3 u_engine3       100.0     196.4
+    smc_engine    pc_     output    9548.1 u_engine2        43.6 u_engine3       154.7     376.7
+    smc_engine    rd_     output    9452.2 u_engine3       103.5 u_engine0       243.4     482.6
+    smc_engine    rd_     input     9641.9 u_engine3         9.3 u_engine2        11.4     196.4
+    smc_engine    rst_n   input     9588.1 u_engine3       148.6 u_engine0       149.4     218.3
+    smc_engine    scan_   input     5545.6 u_engine1         7.3 u_engine3      4022.0    4292.5
+    smc_engine    sts_    output     736.7 u_engine3        94.8 u_engine0       202.5    9198.6
+    smc_engine    scan_   output    5578.6 u_engine0        98.4 u_engine3      4072.2    4329.3
+    smc_expander  cfg_    input     9785.0 u_expander       38.1 u_expander       40.2      48.7
+    smc_expander  rpt_    output    9672.6 u_expander       62.1 u_expander      229.2     239.5
+    smc_expander  rpt_    input     9755.7 u_expander       48.7 u_expander       50.6      80.6
+    smc_expander  rst_n   input     9763.7 u_expander       67.3 u_expander       63.9      65.0
+    smc_expander  scan_   input     5611.9 u_expander      145.9 u_expander     4143.1    4211.7
+    smc_expander  sts_    output     854.8 u_expander       54.5 u_expander      143.3    9063.4
+    smc_expander  wr_     output    9663.9 u_expander       45.2 u_expander      142.2     228.9
+    smc_expander  wr_     input     9736.9 u_expander       89.0 u_expander      100.6     101.7
+    smc_expander  scan_   output    5633.0 u_expander      255.3 u_expander     4208.6    4267.0
 
 Not run
 -------
