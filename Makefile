@@ -114,7 +114,7 @@ $(B)/3_pdn.odb: $(B)/3_pdn.stamp
 # GLOBAL PLACEMENT
 # The stage ends with the checks that CI holds every landing to.
 # A level whose scan inputs are unloaded until the chains are stitched buffers its scan ports after stitching.
-GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/checks.tcl $(PARTITION_VIEWS) \
+GPLACE_INPUTS = $(B)/3_pdn.odb $(SDC_FUNC) $(SCRIPTS)/open.tcl $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.py $(SCRIPTS)/spares.py $(SCRIPTS)/checks.tcl flow/config.mk $(PARTITION_VIEWS) \
   $(if $(filter 1,$(SCAN_PORT_BUFFERS)),$(SCRIPTS)/scan_ports.py)
 $(B)/4_gplace.stamp: FORCE $(GPLACE_INPUTS)
 	@$(STAMP) $@ --cfg flow/$(LEVEL).cfg --section PLACE --section SCAN --files $(GPLACE_INPUTS)
@@ -123,6 +123,7 @@ $(B)/4_gplace.odb: $(B)/4_gplace.stamp
 	$(OPENROAD) -log $(B)/logs/4_1_gplace.log $(SCRIPTS)/global_place.tcl
 	$(OPENROAD_PYTHON) $(SCRIPTS)/scan.py stitch $(B)/4_1_gplace.odb $(B)/4_2_stitched.odb > $(B)/logs/4_2_stitch.log 2>&1 || (cat $(B)/logs/4_2_stitch.log; false)
 	$(if $(filter 1,$(SCAN_PORT_BUFFERS)),$(OPENROAD_PYTHON) $(SCRIPTS)/scan_ports.py $(B)/4_2_stitched.odb > $(B)/logs/4_2_scan_ports.log 2>&1 || (cat $(B)/logs/4_2_scan_ports.log; false))
+	$(OPENROAD_PYTHON) $(SCRIPTS)/spares.py $(B)/4_2_stitched.odb > $(B)/logs/4_2_spares.log 2>&1 || (cat $(B)/logs/4_2_spares.log; false)
 	$(OPENROAD) -log $(B)/logs/4_3_checks.log $(SCRIPTS)/checks.tcl
 
 # DETAILED PLACEMENT AND REPAIR

@@ -4,7 +4,7 @@ CHECKS = build/checks
 CI_OUT = build/ci
 SIGNOFF_JOBS ?= 5
 
-.PHONY: model ci ci-function ci-flow ci-early ci-checks floorplan-check floorplan-check-fault
+.PHONY: model ci ci-function ci-flow ci-early ci-checks floorplan-check floorplan-check-fault floorplan-check-spare-fault
 .PHONY: ir-early four-state four-state-fault scan-flush scan-flush-cut scan-flush-bypass
 .PHONY: vt-share vt-share-fault
 
@@ -38,7 +38,7 @@ ci-early:
 	signoff run signoff/smc_expander.toml --early build/flow/smc_expander/1_synth.v --out $(CI_OUT)/early_smc_expander
 	signoff run signoff/smc_top.toml --early build/flow/smc_top/1_synth.v --out $(CI_OUT)/early_smc_top
 
-ci-checks: floorplan-check floorplan-check-fault four-state four-state-fault vt-share-fault
+ci-checks: floorplan-check floorplan-check-fault floorplan-check-spare-fault four-state four-state-fault vt-share-fault
 
 # FLOORPLAN CHECK
 floorplan-check:
@@ -50,6 +50,13 @@ floorplan-check-fault:
 	@openroad -python -no_splash -exit scripts/check_floorplan.py smc_engine --def tests/cases/floorplan/floorplan_engine_pin_west.def --only pins > $(CHECKS)/floorplan_fault.log 2>&1; \
 	status=$$?; cat $(CHECKS)/floorplan_fault.log; \
 	test $$status -ne 0 && grep -q '^FAIL  *pins .*job_valid on west' $(CHECKS)/floorplan_fault.log
+
+# Passes only when the check refuses a cell 182 um from the one spare cluster.
+floorplan-check-spare-fault:
+	@mkdir -p $(CHECKS)
+	@openroad -python -no_splash -exit scripts/check_floorplan.py smc_engine --def tests/cases/floorplan/floorplan_engine_spare_far.def --only spares > $(CHECKS)/floorplan_spare_fault.log 2>&1; \
+	status=$$?; cat $(CHECKS)/floorplan_spare_fault.log; \
+	test $$status -ne 0 && grep -q '^FAIL  *spares *reach: farthest logic cell logic_far' $(CHECKS)/floorplan_spare_fault.log
 
 # FOUR-STATE AND SCAN
 

@@ -754,6 +754,75 @@ cells are not counted. Synthesis fails when its netlist is over the limit, and
 ``make signoff`` fails when a level's final netlist is (``make vt-share``).
 The placed and routed shares are written into the placement and routing metrics.
 
+ECO readiness
+-------------
+
+Every level carries spare cells for a metal-only fix. They are added after
+global placement in clusters named ``spare_N_*``. The clusters must cover the
+whole free space of the core, outside the macros and their halos, and not only
+the logic placed so far, because repair and the clock tree add buffers on long
+wires where no logic stood. The core is cut into tiles of at most 22 um a
+side, and every tile with free space gets a cluster at its free point nearest
+the tile's center. A free point that is still more than 22 um from a cluster,
+in a tile cut by a macro, gets a cluster of its own. The free space is
+sampled every 2.7 um, and legalization moves a cluster by a few um, which
+keeps every cell within the 30 um that the floorplan check holds.
+
+Each cluster holds one tie cell and at least one of each cell below. The mix
+is repeated in list order until the clusters together hold 1.25% of the logic
+area at placement. Repair and the clock tree add 10 to 20% of area
+afterwards, so the floorplan check's 1% is still met at the end. The top's
+logic is thin over a large free space, so its clusters hold one mix each and
+more than 1.25%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2, BUFx2, BUFx4
+     - 2, 1, 1
+     - Inversions, repeaters, hold and slew fixes
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - Gating of one signal by another
+   * - AOI21x1, OAI21x1
+     - 1, 1
+     - Added terms in a condition
+   * - XOR2x1, XNOR2x1
+     - 1, 1
+     - Polarity and compare fixes
+   * - AO22x1
+     - 1
+     - Select between two signals, with an inverter (the kit has no MUX2)
+   * - SDFHx1
+     - 2
+     - Added state, as the design's scan flops (LVT)
+   * - ICGx1
+     - 1
+     - Added clock gating
+
+The logic spares are RVT, the middle flavour, so that a fix can be made
+faster or slower by a change of flavour in place, which needs no new wiring.
+All spare inputs are tied low by the cluster's tie cell, except the flops'
+clock pins. These hang on the level's clock, so that the tree builder
+balances them like any other register. Spare outputs are left open, and no
+spare is on a scan chain. Logic spares and tie cells are ``dont_touch``, so
+that no repair or tie split reworks them. The flops are not, because the tree
+builder stops on a ``dont_touch`` sink. The floorplan check fails a placed or
+routed level whose spares hold less than 1% of its logic area, whose logic
+has a cell more than 30 um (Manhattan) from a cluster's center, or whose
+clusters miss a kind, have an input that is not tied, or drive a load.
+
+The partitions' timing views carry a ``max_transition`` on every input and a
+``max_capacitance`` on every output, so that the top's checks judge slew and
+load at the partition pins. An input takes the smallest limit of the cells
+that it drives inside, which is the kit's 320 ps. An output takes the limit of
+its driver less the load inside, which at SS is 92.16 fF less at most a few
+fF for the port buffers.
+
 Verification
 ------------
 

@@ -47,6 +47,13 @@ PARTITIONS = {
 }
 CHANNELS = [("u_engine0", "u_expander"), ("u_expander", "u_engine2")]
 
+# Spare cells: reach from any logic cell to a cluster, least share of the logic area, and the kinds
+# that every cluster holds (AO22 stands for the MUX2 that the kit lacks).
+SPARE_PREFIX = "spare_"
+SPARE_REACH_UM = 30.0
+SPARE_AREA_PCT = 1.0
+SPARE_KINDS = ["INV", "BUF", "NAND2", "NOR2", "AOI21", "OAI21", "XOR2", "XNOR2", "AO22", "SDFH", "ICG"]
+
 # Stages in order, and the words of database names that belong to each. Chains are stitched after global placement.
 STAGES = ["floorplan", "place", "cts", "route", "final"]
 STAGE_WORDS = {"floorplan": ["floorplan", "outline", "macros", "scan", "pdn"], "place": ["place", "stitched"],
@@ -344,7 +351,7 @@ def follow(iterm, prefix, seen):
 
 def check_chains(level, block, settings, stage):
     prefix = settings.get("SCAN_FLOP_PREFIX", "SDFH")
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(prefix)]
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(prefix) and not inst.getName().startswith(SPARE_PREFIX)]
     required = STAGES.index(stage) >= STAGES.index("place") if stage in STAGES else True
     if not flops:
         report("FAIL" if required else "NOTE", "chains", f"no {prefix} flop at {stage}, so the chains are not stitched yet")
@@ -365,6 +372,74 @@ def check_chains(level, block, settings, stage):
     ok = len(chains) == len(PLAN[level]["chains"]) and not unstitched
     report("PASS" if ok else ("FAIL" if required else "NOTE"), "chains",
            f"{text}, plan {len(PLAN[level]['chains'])}" + (f"; {len(unstitched)} scan flops off every chain" if unstitched else ""))
+
+
+# SPARE CELLS
+def check_spares(block, settings, stage):
+    required = STAGES.index(stage) >= STAGES.index("place")
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX)]
+    if not spares:
+        report("FAIL" if required else "NOTE", "spares", f"no {SPARE_PREFIX}* cell at {stage}")
+        return
+    clusters = {}
+    for inst in spares:
+        clusters.setdefault(inst.getName().split("_")[1], []).append(inst)
+    logic = [inst for inst in block.getInsts() if placed(inst) and not inst.getMaster().isBlock()
+             and not inst.getMaster().getType().startswith(PHYSICAL_TYPES) and not inst.getName().startswith(SPARE_PREFIX)]
+    if not logic:
+        report("FAIL", "spares", "no placed logic cell to measure the spares against")
+        return
+
+    logic_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic)
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares)
+    share = 100.0 * spare_area / logic_area
+    report("PASS" if share >= SPARE_AREA_PCT else "FAIL", "spares",
+           f"{len(spares)} cells in {len(clusters)} clusters, {um(block, um(block, spare_area)):.1f} um2, "
+           f"{share:.2f}% of the logic area (at least {SPARE_AREA_PCT}%)")
+
+    centres = []
+    for members in clusters.values():
+        points = [box_of(inst) for inst in members]
+        centres.append((sum(box.xMin() + box.xMax() for box in points) / 2 / len(points),
+                        sum(box.yMin() + box.yMax() for box in points) / 2 / len(points)))
+    worst, worst_name = 0.0, ""
+    for inst in logic:
+        box = box_of(inst)
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        if distance > worst:
+            worst, worst_name = distance, inst.getName()
+    report("PASS" if um(block, worst) <= SPARE_REACH_UM else "FAIL", "spares",
+           f"reach: farthest logic cell {worst_name} is {um(block, worst):.1f} um from a cluster (at most {SPARE_REACH_UM}, Manhattan)")
+
+    short = [name for name, members in clusters.items()
+             if any(not any(inst.getMaster().getName().startswith(kind) for inst in members) for kind in SPARE_KINDS)]
+    report("PASS" if not short else "FAIL", "spares",
+           f"every cluster holds {', '.join(SPARE_KINDS)}" if not short else f"{len(short)} clusters miss a kind, first spare_{short[0]}")
+
+    # Inputs on a tie cell, a flop's clock on a driven clock net, outputs open, so on no scan chain.
+    wrong = []
+    for inst in spares:
+        if inst.getMaster().getName().startswith("TIE"):
+            continue
+        for iterm in signal_iterms(inst):
+            net = iterm.getNet()
+            pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+            if iterm.isOutputSignal():
+                if net is not None and (net.getBTerms() or any(other.isInputSignal() for other in net.getITerms())):
+                    wrong.append(f"{pin} drives a load")
+            elif net is None:
+                wrong.append(f"{pin} is open")
+            else:
+                drivers = [other.getInst().getMaster().getName() for other in net.getITerms() if other.isOutputSignal()]
+                drivers += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+                clock = inst.getMaster().getName().startswith(settings.get("SCAN_FLOP_PREFIX", "SDFH")) and iterm.getMTerm().getName() == "CLK"
+                if clock and (not drivers or any(driver.startswith("TIE") for driver in drivers)):
+                    wrong.append(f"{pin} is not on a clock")
+                elif not clock and (len(drivers) != 1 or not drivers[0].startswith("TIE")):
+                    wrong.append(f"{pin} is not tied")
+    report("PASS" if not wrong else "FAIL", "spares",
+           "inputs tied, flop clocks on the clock, outputs open" if not wrong else f"{len(wrong)} pins wrong: " + "; ".join(wrong[:3]))
 
 
 # ROUTING LAYERS
@@ -423,6 +498,7 @@ def main():
         "macros": lambda: check_macros(args.level, block, settings),
         "keepouts": lambda: check_keepouts(block, settings, stage),
         "chains": lambda: check_chains(args.level, block, settings, stage),
+        "spares": lambda: check_spares(block, settings, stage),
         "layers": lambda: check_layers(args.level, block),
     }
     chosen = args.only.split(",") if args.only else list(checks)
