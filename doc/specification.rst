@@ -806,15 +806,20 @@ more than 1.25%.
 
 The logic spares are RVT, the middle flavour, so that a fix can be made
 faster or slower by a change of flavour in place, which needs no new wiring.
-All spare inputs are tied low by the cluster's tie cell, except the flops'
-clock pins. These hang on the level's clock, so that the tree builder
-balances them like any other register. Spare outputs are left open, and no
-spare is on a scan chain. Logic spares and tie cells are ``dont_touch``, so
-that no repair or tie split reworks them. The flops are not, because the tree
-builder stops on a ``dont_touch`` sink. The floorplan check fails a placed or
-routed level whose spares hold less than 1% of its logic area, whose logic
-has a cell more than 30 um (Manhattan) from a cluster's center, or whose
-clusters miss a kind, have an input that is not tied, or drive a load.
+All spare inputs are tied low by the cluster's tie cell, the flops' clock
+pins too, and spare outputs are left open, so no spare is on a scan chain. An
+ECO that uses a spare flop moves its clock pin to the nearest leaf of the
+tree. With their clocks on the clock net, the spare flops spread over the
+whole die pulled the top's register tree about 70 ps later at the clock
+tree stage (run record "Spare cells"). Every spare is
+``dont_touch``, so that no repair or tie split reworks it. The placement
+checks let a register without a clock pass only where it is a spare whose
+clock pin sits on a tie cell.
+
+The floorplan check fails a placed or routed level whose spares hold less
+than 1% of its logic area, whose logic has a cell more than 30 um (Manhattan)
+from a cluster's center, or whose clusters miss a kind, have an input that
+is not tied, or drive a load.
 
 The partitions' timing views carry a ``max_transition`` on every input and a
 ``max_capacitance`` on every output, so that the top's checks judge slew and

@@ -375,7 +375,7 @@ def check_chains(level, block, settings, stage):
 
 
 # SPARE CELLS
-def check_spares(block, settings, stage):
+def check_spares(block, stage):
     required = STAGES.index(stage) >= STAGES.index("place")
     spares = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX)]
     if not spares:
@@ -417,7 +417,7 @@ def check_spares(block, settings, stage):
     report("PASS" if not short else "FAIL", "spares",
            f"every cluster holds {', '.join(SPARE_KINDS)}" if not short else f"{len(short)} clusters miss a kind, first spare_{short[0]}")
 
-    # Inputs on a tie cell, a flop's clock on a driven clock net, outputs open, so on no scan chain.
+    # Inputs on a tie cell, clocks too, and outputs open, so on no scan chain.
     wrong = []
     for inst in spares:
         if inst.getMaster().getName().startswith("TIE"):
@@ -433,13 +433,10 @@ def check_spares(block, settings, stage):
             else:
                 drivers = [other.getInst().getMaster().getName() for other in net.getITerms() if other.isOutputSignal()]
                 drivers += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
-                clock = inst.getMaster().getName().startswith(settings.get("SCAN_FLOP_PREFIX", "SDFH")) and iterm.getMTerm().getName() == "CLK"
-                if clock and (not drivers or any(driver.startswith("TIE") for driver in drivers)):
-                    wrong.append(f"{pin} is not on a clock")
-                elif not clock and (len(drivers) != 1 or not drivers[0].startswith("TIE")):
+                if len(drivers) != 1 or not drivers[0].startswith("TIE"):
                     wrong.append(f"{pin} is not tied")
     report("PASS" if not wrong else "FAIL", "spares",
-           "inputs tied, flop clocks on the clock, outputs open" if not wrong else f"{len(wrong)} pins wrong: " + "; ".join(wrong[:3]))
+           "inputs tied, outputs open" if not wrong else f"{len(wrong)} pins wrong: " + "; ".join(wrong[:3]))
 
 
 # ROUTING LAYERS
@@ -498,7 +495,7 @@ def main():
         "macros": lambda: check_macros(args.level, block, settings),
         "keepouts": lambda: check_keepouts(block, settings, stage),
         "chains": lambda: check_chains(args.level, block, settings, stage),
-        "spares": lambda: check_spares(block, settings, stage),
+        "spares": lambda: check_spares(block, stage),
         "layers": lambda: check_layers(args.level, block),
     }
     chosen = args.only.split(",") if args.only else list(checks)

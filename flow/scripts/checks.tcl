@@ -16,11 +16,40 @@ if {[catch {setup_timing} message]} {
 setup_layers
 estimate_parasitics -placement
 
+# Spare flops keep their clock on a tie cell until an ECO uses them. They are the one kind of
+# unclocked register that passes.
+proc spare_clock_tied {name} {
+  if {![regexp {^(spare_[^/]+)/(\w+)$} $name -> inst_name pin_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [set net [[$inst findITerm $pin_name] getNet]] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 utl::teeStringBegin
 check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [utl::teeStringEnd]
-foreach line [split $setup_log "\n"] {
-  if {[regexp -nocase {warning|error|unconstrained|no clock|loop} $line]} {
+set unclocked ""
+foreach line [concat [split $setup_log "\n"] {""}] {
+  if {$unclocked ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {![spare_clock_tied $pin]} {
+      fail "check_setup: $unclocked ($pin is no spare flop on a tie cell)"
+      set unclocked ""
+    }
+    continue
+  }
+  set unclocked ""
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set unclocked $line
+  } elseif {[regexp -nocase {warning|error|unconstrained|no clock|loop} $line]} {
     fail "check_setup: $line"
   }
 }

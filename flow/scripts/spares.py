@@ -40,10 +40,6 @@ def main():
     tie_master = db.findMaster(tie_name)
     if tie_master is None:
         sys.exit(f"spares: no master {tie_name}")
-    clock_bterm = block.findBTerm(setting("CTS_CLOCK_PORT"))
-    if clock_bterm is None or clock_bterm.getNet() is None:
-        sys.exit("spares: the clock port has no net")
-    clock_net = clock_bterm.getNet()
     supplies = {net.getSigType(): net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
 
     # FREE SPACE
@@ -112,10 +108,9 @@ def main():
 
     # CLUSTERS
     # Cells go in rows centred on the site, and detailed placement makes them legal. Every input is
-    # tied low by the cluster's own tie cell, except a flop's clock, which joins the clock port's net
-    # so that the tree builder balances it like any other register. Tie cells and logic spares are
-    # dont_touch so that no repair or tie split reworks them. Flops stay free, since the tree builder
-    # stops on a dont_touch sink.
+    # tied low by the cluster's own tie cell, the flops' clocks too: on the clock, spare flops spread
+    # over the whole die pulled the top's register tree 70 ps later. An ECO that uses a flop moves its
+    # clock to the nearest leaf. Every spare is dont_touch, so that no repair or tie split reworks it.
     row_width = sum(master.getWidth() for master in masters)
     cluster_rows = math.ceil(sum(master.getWidth() for master in contents) / row_width)
     created = 0
@@ -135,14 +130,9 @@ def main():
             inst = odb.dbInst_create(block, master, f"spare_{number}_{index}")
             inst.setLocation(left, bottom)
             left += master.getWidth()
-            flop = master.getName().startswith(setting("SCAN_FLOP_PREFIX"))
             for iterm in inst.getITerms():
                 mterm = iterm.getMTerm()
-                if mterm.getSigType() in ("POWER", "GROUND") or mterm.getIoType() != "INPUT":
-                    continue
-                if flop and mterm.getName() == "CLK":
-                    iterm.connect(clock_net)
-                else:
+                if mterm.getSigType() not in ("POWER", "GROUND") and mterm.getIoType() == "INPUT":
                     iterm.connect(tie_net)
             placed.append(inst)
             created += 1
@@ -153,8 +143,7 @@ def main():
                 supply = iterm.getMTerm().getSigType()
                 if supply in supplies:
                     iterm.connect(supplies[supply])
-            if not inst.getMaster().getName().startswith(setting("SCAN_FLOP_PREFIX")):
-                inst.setDoNotTouch(True)
+            inst.setDoNotTouch(True)
 
     spare_area = sum(master.getWidth() * master.getHeight() for master in contents + [tie_master]) * len(sites)
     print(f"{len(sites)} spare clusters of {len(contents)} cells and a tie cell, {created} cells, "
