@@ -804,17 +804,16 @@ more than 1.25%.
      - 1
      - Added clock gating
 
-The logic spares are RVT, the middle flavour, so that a fix can be made
-faster or slower by a change of flavour in place, which needs no new wiring.
-All spare inputs are tied low by the cluster's tie cell, the flops' clock
-pins too, and spare outputs are left open, so no spare is on a scan chain. An
-ECO that uses a spare flop moves its clock pin to the nearest leaf of the
-tree. With their clocks on the clock net, the spare flops spread over the
-whole die pulled the top's register tree about 70 ps later at the clock
-tree stage (run record "Spare cells"). Every spare is
-``dont_touch``, so that no repair or tie split reworks it. The placement
-checks let a register without a clock pass only where it is a spare whose
-clock pin sits on a tie cell.
+The logic spares are RVT, the middle flavour, so that a fix can be made faster
+or slower by a change of flavour in place, which needs no new wiring. All spare
+inputs are tied low by the cluster's tie cell, the flops' clock pins too, and
+spare outputs are left open, so no spare is on a scan chain. An ECO that uses a
+spare flop moves its clock pin to the nearest leaf of the tree. With their
+clocks on the clock net, the spare flops spread over the whole die pulled the
+top's register tree about 70 ps later at the clock tree stage (run record
+"Spare cells"). Every spare is ``dont_touch``, so that no repair or tie split
+reworks it. The placement checks let a register without a clock pass only where
+it is a spare whose clock pin sits on a tie cell.
 
 The floorplan check fails a placed or routed level whose spares hold less
 than 1% of its logic area, whose logic has a cell more than 30 um (Manhattan)

@@ -43,20 +43,24 @@ def main():
     supplies = {net.getSigType(): net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
 
     # FREE SPACE
-    # Points every SPARE_SAMPLE_ROWS rows and as far apart along them, outside the macros and their halos.
+    # Points on every SPARE_SAMPLE_ROWS-th row and as far apart along it, outside the macros and their
+    # halos. Rows are cut into segments by the macros, and the narrow ones between banks count too.
     # Cells that repair and the clock tree add later land anywhere in this space, so it is what the
     # clusters must cover, not only the logic placed now.
     rows = block.getRows()
     row_height = rows[0].getSite().getHeight()
     site_width = rows[0].getSite().getWidth()
     step = int(setting("SPARE_SAMPLE_ROWS")) * row_height
+    bottom_row = min(row.getBBox().yMin() for row in rows)
     halo = round(float(setting("MACRO_HALO")) * dbu)
     blocked = numpy.array([[box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo]
                            for box in (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
                           or numpy.zeros((0, 4)), dtype=numpy.int64)
     samples = []
-    for row in rows[::int(setting("SPARE_SAMPLE_ROWS"))]:
+    for row in rows:
         box = row.getBBox()
+        if (box.yMin() - bottom_row) % step != 0:
+            continue
         for x in range(box.xMin() + step // 2, box.xMax(), step):
             samples.append((x, (box.yMin() + box.yMax()) // 2))
     points = numpy.array(samples, dtype=numpy.int64)
