@@ -374,7 +374,8 @@ clock tree is built, each chain is reordered so that it visits every clock leaf
 once, keeping its first and last flop. A scan input then almost always sits on
 the same leaf as the flop that drives it, and its hold check carries no skew
 between leaves. No chain mixes clocks, so no lockup latch is needed, and no
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. The spare flops (section "ECO
+readiness") are on no chain.
 
 .. list-table::
    :header-rows: 1
