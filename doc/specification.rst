@@ -825,8 +825,12 @@ The partitions' timing views carry a ``max_transition`` on every input and a
 ``max_capacitance`` on every output, so that the top's checks judge slew and
 load at the partition pins. An input takes the smallest limit of the cells
 that it drives inside, which is the kit's 320 ps. An output takes the limit of
-its driver less the load inside, which at SS is 92.16 fF less at most a few
-fF for the port buffers.
+its driver less the load inside, as the check report gives them with an
+oversized load on the port. Every output came out at 92.16 fF (run record
+"Spare cells"), the port buffer's limit, because the report gave no load
+beyond the oversized one, so the short wire from the buffer to the pin is not
+taken off. Ports with no load inside (``scan_mode``) and outputs driven from a
+tie cell get no limit.
 
 Verification
 ------------
