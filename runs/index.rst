@@ -26,7 +26,9 @@ built from a clean clone with an empty build folder and signed off, the
 release run) and :doc:`slvt-share` (the SLVT share check that fails above the
 limit, run by ``make signoff`` from a clean clone) and :doc:`signoff-slvt`
 (that ``make signoff`` finished at a later commit, with the top's SLVT share
-on its final netlist).
+on its final netlist) and :doc:`spare-cells` (spare cells at every level and
+pin limits in the partitions' views, both partitions rebuilt and signed off,
+the top through global routing).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -422,6 +424,33 @@ area after the stage, macros excluded.
      - 0
      - 0 (router)
      - not read out
+   * - :doc:`spare-cells`
+     - smc_engine
+     - GDS and views, signed off
+     - +39.8
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 6,236.9 (54.0%)
+   * - :doc:`spare-cells`
+     - smc_expander
+     - GDS and views, signed off
+     - +56.7
+     - 0
+     - +3.3 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 5,919.4 (51.8%)
+   * - :doc:`spare-cells`
+     - smc_top
+     - global route, on the rebuilt partitions
+     - -24.3
+     - -73.2
+     - not run
+     - 0
+     - not run
+     - 85,911 at placement, with banks and partitions (56.6%)
 
 .. toctree::
    :hidden:
@@ -445,3 +474,4 @@ area after the stage, macros excluded.
    release-1.0
    slvt-share
    signoff-slvt
+   spare-cells

@@ -18,6 +18,17 @@ skew, the floorplan check, the netlist bench, the scan flush and the
 four-state check passed on the same build (run record "Release 1.0").
 `signoff/pending` is empty.
 
+Since the release, the flow adds the spare cells of the specification's
+section "ECO readiness" at every level and writes slew and load limits into
+the partitions' timing views (run record "Spare cells"). Both partitions were
+rebuilt with them and gave SIGNOFF PASS (engine setup +39.8 ps and hold
++3.6 ps, expander +56.7 ps and +3.3 ps, utilization 54.0% and 51.8%). The top
+was built with them through global routing only, where it misses setup by
+24.3 ps on the path from `core_settle[2]` to the crossbar's response clock
+gates (the release met it by +0.2 ps there). It has not been routed or signed
+off with spare cells, so the top's and the flat figures below are the
+release's.
+
 ## Targets
 
 The release run at 183fb67 measured every figure below again and gave the
@@ -106,7 +117,7 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
 - `make ci` is the test command (`.ci/run` calls it): the model checks, the
   sign-off function groups with mutants and coverage at every level, the engine through
   placement, the early constraint checks of every level, the floorplan check
-  and the four-state check, each with its planted fault, and the SLVT share
+  (with the spare cells) and the four-state check, each with a planted fault, and the SLVT share
   check on a planted netlist. Synthesis of every level fails when SLVT is over
   35% of its cells.
 - `make model` runs the slot-map proof, the engine schedule and the rebuild
