@@ -4,9 +4,9 @@ Spare cells
 The specification's section "ECO readiness" asks for spare cells at every
 level and for slew and load limits at the partitions' pins. This run added
 both to the flow, rebuilt the two partitions from global placement with them
-and signed them off, and took the top through global routing, first on the release's partition
-views and then on the new ones. The top has not been routed or signed off
-with spare cells.
+and signed them off, and took the top through global routing, first on the
+release's partition views and then on the new ones. The top has not been
+routed or signed off with spare cells.
 
 What changed
 ------------
@@ -36,7 +36,10 @@ whole die, and the register tree that reaches them came out about 70 ps later
 at the clock tree stage. The release's insertion delay is 584.7 ps against
 595 ps, so that does not fit. With the clock pins tied, the tree is the
 release's again. Slow corner, functional mode, estimated wires, on the
-release's partition views:
+release's partition views. The release's column is its clock tree database
+timed again with the flow's report. The first spares column had 141
+clusters. The tied one had 176, and the final version with 209 gave the same
+figures to 0.1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -172,11 +175,12 @@ unchanged:
 
 In the expander the same stage found nothing below 3 ps and swapped nothing
 (hold +3.3 ps, as sign-off reads it). Our own FF report reads -0.9 ps at the
-``wr_credit`` input port. The threshold-voltage stage loads both corners in
-one session, and the port budget's mean clock arrival is then taken once for
-both. The report and sign-off load one corner a session, and sign-off gives
-+3.3 ps. The cause of the 4.2 ps between the two one-corner readings was not
-traced.
+``wr_credit`` input port, whose input delay counts from the mean clock
+arrival at the registers. The threshold-voltage stage loads both corners in
+one session, and whether it then takes that mean from one corner for both
+was not checked. Our report and sign-off load one corner a session, and
+sign-off gives +3.3 ps. The cause of the 4.2 ps between these two readings
+was not traced.
 
 The views carry 320 ps on 281 engine inputs and 84 expander inputs, and
 92.16 fF on 100 engine outputs and 292 expander outputs. ``scan_mode``, which

@@ -26,8 +26,7 @@ rebuilt with them and gave SIGNOFF PASS (engine setup +39.8 ps and hold
 was built with them through global routing only, where it misses setup by
 24.3 ps on the path from `core_settle[2]` to the crossbar's response clock
 gates (the release met it by +0.2 ps there). It has not been routed or signed
-off with spare cells, so the top's and the flat figures below are the
-release's.
+off with spare cells. The table below gives the release's figures.
 
 ## Targets
 
