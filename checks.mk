@@ -3,9 +3,12 @@ NETLIST ?=
 CHECKS = build/checks
 CI_OUT = build/ci
 SIGNOFF_JOBS ?= 5
+# A planted-fault target prints its check's lines behind this prefix, so that they are not read as
+# failures of the run.
+PLANTED = sed 's/^/planted fault | /'
 
 .PHONY: model ci ci-function ci-flow ci-early ci-checks floorplan-check floorplan-check-fault floorplan-check-spare-fault
-.PHONY: ir-early four-state four-state-fault scan-flush scan-flush-cut scan-flush-bypass
+.PHONY: ir-early four-state four-state-fault scan-flush scan-flush-cut scan-flush-bypass scan-flush-spare
 .PHONY: vt-share vt-share-fault
 
 # MODEL
@@ -48,15 +51,17 @@ floorplan-check:
 floorplan-check-fault:
 	@mkdir -p $(CHECKS)
 	@openroad -python -no_splash -exit scripts/check_floorplan.py smc_engine --def tests/cases/floorplan/floorplan_engine_pin_west.def --only pins > $(CHECKS)/floorplan_fault.log 2>&1; \
-	status=$$?; cat $(CHECKS)/floorplan_fault.log; \
-	test $$status -ne 0 && grep -q '^FAIL  *pins .*job_valid on west' $(CHECKS)/floorplan_fault.log
+	status=$$?; $(PLANTED) $(CHECKS)/floorplan_fault.log; \
+	test $$status -ne 0 && grep -q '^FAIL  *pins .*job_valid on west' $(CHECKS)/floorplan_fault.log && \
+	echo "$@: the check refused the planted fault"
 
 # Passes only when the check refuses a cell 182 um from the one spare cluster.
 floorplan-check-spare-fault:
 	@mkdir -p $(CHECKS)
 	@openroad -python -no_splash -exit scripts/check_floorplan.py smc_engine --def tests/cases/floorplan/floorplan_engine_spare_far.def --only spares > $(CHECKS)/floorplan_spare_fault.log 2>&1; \
-	status=$$?; cat $(CHECKS)/floorplan_spare_fault.log; \
-	test $$status -ne 0 && grep -q '^FAIL  *spares *reach: farthest logic cell logic_far' $(CHECKS)/floorplan_spare_fault.log
+	status=$$?; $(PLANTED) $(CHECKS)/floorplan_spare_fault.log; \
+	test $$status -ne 0 && grep -q '^FAIL  *spares *reach: farthest logic cell logic_far' $(CHECKS)/floorplan_spare_fault.log && \
+	echo "$@: the check refused the planted fault"
 
 # FOUR-STATE AND SCAN
 
@@ -71,20 +76,27 @@ scan-flush:
 four-state-fault:
 	@mkdir -p $(CHECKS)
 	@$(PYTHON) scripts/four_state.py --wrapper tests/cases/four_state/smc_top_irq_open.sv $(if $(NETLIST),--netlist $(NETLIST)) > $(CHECKS)/four_state_fault.log 2>&1; \
-	status=$$?; cat $(CHECKS)/four_state_fault.log; \
-	test $$status -ne 0 && grep -q '^irq  *x  unknown samples [1-9]' $(CHECKS)/four_state_fault.log
+	status=$$?; $(PLANTED) $(CHECKS)/four_state_fault.log; \
+	test $$status -ne 0 && grep -q '^irq  *x  unknown samples [1-9]' $(CHECKS)/four_state_fault.log && \
+	echo "$@: the check refused the planted fault"
+
+# Each scan flush fault breaks a copy of the stitched netlist as its recipe in tests/cases/scan_flush says.
+define scan_flush_fault
+	@mkdir -p $(CHECKS)
+	@$(PYTHON) scripts/scan_flush.py --level $(LEVEL) --test tests/cases/scan_flush/$(1).recipe > $(CHECKS)/scan_flush_$(1).log 2>&1; \
+	status=$$?; $(PLANTED) $(CHECKS)/scan_flush_$(1).log; \
+	test $$status -ne 0 && grep -q '$(2)' $(CHECKS)/scan_flush_$(1).log && \
+	echo "$@: the check refused the planted fault"
+endef
 
 scan-flush-cut:
-	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/scan_flush.py --level $(LEVEL) --test tests/cases/scan_flush/cut_chain.recipe > $(CHECKS)/scan_flush_cut.log 2>&1; \
-	status=$$?; cat $(CHECKS)/scan_flush_cut.log; \
-	test $$status -ne 0 && grep -q '^problem: chain 1 scan_out differs' $(CHECKS)/scan_flush_cut.log
+	$(call scan_flush_fault,cut_chain,^problem: chain 1 scan_out differs)
 
 scan-flush-bypass:
-	@mkdir -p $(CHECKS)
-	@$(PYTHON) scripts/scan_flush.py --level $(LEVEL) --test tests/cases/scan_flush/bypass_flop.recipe > $(CHECKS)/scan_flush_bypass.log 2>&1; \
-	status=$$?; cat $(CHECKS)/scan_flush_bypass.log; \
-	test $$status -ne 0 && grep -q '^problem: chain 2 scan_out differs' $(CHECKS)/scan_flush_bypass.log
+	$(call scan_flush_fault,bypass_flop,^problem: chain 2 scan_out differs)
+
+scan-flush-spare:
+	$(call scan_flush_fault,clocked_spare,^problem: spare flop spare_[0-9_]* has CLK off its tie cell)
 
 # SLVT SHARE
 # The specification's limit on each level's final netlist. Synthesis holds its own netlist to the same limit.
@@ -102,8 +114,9 @@ vt-share:
 vt-share-fault:
 	@mkdir -p $(CHECKS)
 	@$(PYTHON) flow/scripts/vt_share.py --level planted tests/cases/vt_share/slvt_over_limit.v > $(CHECKS)/vt_share_fault.log 2>&1; \
-	status=$$?; cat $(CHECKS)/vt_share_fault.log; \
-	test $$status -ne 0 && grep -q '^FAIL slvt share planted: 40.00% of 10 cells' $(CHECKS)/vt_share_fault.log
+	status=$$?; $(PLANTED) $(CHECKS)/vt_share_fault.log; \
+	test $$status -ne 0 && grep -q '^FAIL slvt share planted: 40.00% of 10 cells' $(CHECKS)/vt_share_fault.log && \
+	echo "$@: the check refused the planted fault"
 
 # EARLY IR DROP
 # Static drop of a placed grid at the planned macro loads; run with LEVEL=smc_top.
@@ -142,22 +155,25 @@ flat:
 flat-fault-spef:
 	@mkdir -p $(FLAT_FAULT_OUT)/spef
 	@$(call flat_session,func,ff,FLAT_SKIP_SPEF=u_engine2 FLAT_OUT=$(FLAT_FAULT_OUT)/spef) > $(FLAT_FAULT_OUT)/spef.log 2>&1; \
-	status=$$?; tail -n 5 $(FLAT_FAULT_OUT)/spef.log; \
-	test $$status -ne 0 && grep -q '^FAIL [1-9][0-9]* nets without parasitics' $(FLAT_FAULT_OUT)/spef.log
+	status=$$?; tail -n 5 $(FLAT_FAULT_OUT)/spef.log | $(PLANTED); \
+	test $$status -ne 0 && grep -q '^FAIL [1-9][0-9]* nets without parasitics' $(FLAT_FAULT_OUT)/spef.log && \
+	echo "$@: the check refused the planted fault"
 
 # Passes only when the check reports setup misses under a 400 ps uncertainty.
 flat-fault-slack:
 	@mkdir -p $(FLAT_FAULT_OUT)/slack
 	@$(call flat_session,func,ss,FLAT_EXTRA_SDC=tests/cases/flat/uncertainty_400ps.sdc FLAT_OUT=$(FLAT_FAULT_OUT)/slack) > $(FLAT_FAULT_OUT)/slack.log 2>&1; \
-	status=$$?; tail -n 14 $(FLAT_FAULT_OUT)/slack.log; \
-	test $$status -ne 0 && grep -q '^setup_inside_partition_ps -' $(FLAT_FAULT_OUT)/slack.log
+	status=$$?; tail -n 14 $(FLAT_FAULT_OUT)/slack.log | $(PLANTED); \
+	test $$status -ne 0 && grep -q '^setup_inside_partition_ps -' $(FLAT_FAULT_OUT)/slack.log && \
+	echo "$@: the check refused the planted fault"
 
 # Passes only when the check refuses a port budget that counts from a register inside a partition.
 flat-fault-reference:
 	@mkdir -p $(FLAT_FAULT_OUT)/reference
 	@$(call flat_session,func,ff,FLAT_EXTRA_SDC=tests/cases/flat/reference_in_engine.sdc FLAT_OUT=$(FLAT_FAULT_OUT)/reference) > $(FLAT_FAULT_OUT)/reference.log 2>&1; \
-	status=$$?; tail -n 5 $(FLAT_FAULT_OUT)/reference.log; \
-	test $$status -ne 0 && grep -q '^FAIL port budgets count from u_engine0/' $(FLAT_FAULT_OUT)/reference.log
+	status=$$?; tail -n 5 $(FLAT_FAULT_OUT)/reference.log | $(PLANTED); \
+	test $$status -ne 0 && grep -q '^FAIL port budgets count from u_engine0/' $(FLAT_FAULT_OUT)/reference.log && \
+	echo "$@: the check refused the planted fault"
 
 # PORT SLACK
 # Worst slack at each port group of the routed top, one mode and corner a session, for the integration notes.
@@ -200,14 +216,16 @@ signoff:
 	tail -n 3 $(SIGNOFF_OUT)/flow_smc_top.log; \
 	if [ $$status -ne 0 ]; then for pid in $$runs; do wait $$pid; done; exit 1; fi; \
 	signoff run signoff/smc_top.toml -j $(TOP_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/smc_top > $(SIGNOFF_OUT)/smc_top.log 2>&1 & runs="$$runs $$!"; \
+	failed=; \
 	for level in $(LEVELS); do \
-	  openroad -python -no_splash -exit scripts/check_floorplan.py $$level --odb build/flow/$$level/final.odb || status=1; \
+	  openroad -python -no_splash -exit scripts/check_floorplan.py $$level --odb build/flow/$$level/final.odb || failed="$$failed floorplan-$$level"; \
 	done; \
-	$(MAKE) flat flat-fault-spef flat-fault-slack flat-fault-reference || status=1; \
-	$(MAKE) netlist-bench || status=1; \
-	$(MAKE) vt-share || status=1; \
-	$(SUBMAKE) scan-flush LEVEL=smc_top || status=1; \
-	$(MAKE) four-state NETLIST="build/flow/smc_top/final.v build/flow/smc_engine/final.v build/flow/smc_expander/final.v" || status=1; \
+	for check in flat flat-fault-spef flat-fault-slack flat-fault-reference netlist-bench vt-share; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	$(SUBMAKE) scan-flush LEVEL=smc_top || failed="$$failed scan-flush"; \
+	$(MAKE) four-state NETLIST="build/flow/smc_top/final.v build/flow/smc_engine/final.v build/flow/smc_expander/final.v" || failed="$$failed four-state"; \
 	for pid in $$runs; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do tail -n 1 $(SIGNOFF_OUT)/$$level.log; done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; status=1; else echo "OWN CHECKS PASS"; fi; \
 	exit $$status

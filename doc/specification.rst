@@ -375,7 +375,8 @@ once, keeping its first and last flop. A scan input then almost always sits on
 the same leaf as the flop that drives it, and its hold check carries no skew
 between leaves. No chain mixes clocks, so no lockup latch is needed, and no
 chain ends on a synchronizer's first stage. The spare flops (section "ECO
-readiness") are on no chain.
+readiness") are on no chain. The scan flush counts them apart from the chained
+flops and fails a level where one of them has an input that no tie cell drives.
 
 .. list-table::
    :header-rows: 1

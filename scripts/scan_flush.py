@@ -20,6 +20,8 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_PREFIX = "spare_"
+SPARE_INPUTS = ("CLK", "D", "SI", "SE")
 TIMEOUT_S = 600
 
 
@@ -332,6 +334,29 @@ def count_cells(modules, name, pattern):
     return total
 
 
+def spare_flops(modules, name, prefix=""):
+    """Spare scan flops below a module, and those of them with an input that no tie cell drives."""
+    module = modules[name]
+    tied = {"1'b0", "1'b1"}
+    for master, pins in module.instances.values():
+        if master.startswith("TIE"):
+            for nets in pins.values():
+                tied.update(nets)
+    spares = []
+    loose = []
+    for instance, (master, pins) in module.instances.items():
+        if master in modules:
+            child_spares, child_loose = spare_flops(modules, master, f"{prefix}{instance}/")
+            spares += child_spares
+            loose += child_loose
+        elif SCAN_FLOP.match(master) and instance.startswith(SPARE_PREFIX):
+            spares.append(prefix + instance)
+            untied = [pin for pin in SPARE_INPUTS if len(pins.get(pin, [])) != 1 or pins[pin][0] not in tied]
+            if untied:
+                loose.append((prefix + instance, untied))
+    return spares, loose
+
+
 def used_cells(modules, name, found=None):
     """Kit cells below a module, and whether any instance connects a pin."""
     found = {} if found is None else found
@@ -375,14 +400,15 @@ def liberty_cells(names, cache_dir):
                     missing.discard(name)
     if missing:
         fail(f"no Liberty cell for {' '.join(sorted(missing))}")
-    liberty = os.path.join(cache_dir, f"cells_{key}.lib")
+    # Flushes that run side by side share the cache, so each writes files of its own first.
+    stem = os.path.join(cache_dir, f"cells_{key}_{os.getpid()}")
+    liberty = stem + ".lib"
     with open(liberty, "w") as handle:
         handle.write(header + "\n".join(pieces) + "\n}\n")
-    result = run(["yosys", "-q", "-p", f"read_liberty {liberty}; write_verilog -noattr {target}.tmp"],
-                 os.path.join(cache_dir, f"cells_{key}.log"))
+    result = run(["yosys", "-q", "-p", f"read_liberty {liberty}; write_verilog -noattr {stem}.v"], stem + ".log")
     if result.returncode != 0:
         fail(f"yosys could not read {liberty}")
-    os.replace(target + ".tmp", target)
+    os.replace(stem + ".v", target)
     return target
 
 
@@ -430,6 +456,15 @@ def apply_recipe(recipe, netlists, modules, top, chains, out_dir):
         if position >= len(names) or "/" in names[position]:
             fail(f"recipe step {' '.join(step)} does not fit chain {chain}")
         flop = names[position]
+        if action == "clock_spare":
+            spares = sorted(name for name, (master, _) in modules[top].instances.items()
+                            if SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX))
+            if not spares:
+                fail(f"recipe step {' '.join(step)} finds no spare flop in {top}")
+            clock = escape(modules[top].instances[flop][1]["CLK"][0])
+            texts = replace_pin(texts, spares[0], "CLK", clock)
+            print(f"recipe: {action} {spares[0]} on the clock of chain {chain} flop {position} ({flop}), CLK from {clock}")
+            continue
         if action == "cut":
             source = "1'b0"
         elif action == "bypass":
@@ -439,17 +474,8 @@ def apply_recipe(recipe, netlists, modules, top, chains, out_dir):
         if source is None:
             previous = names[position - 1]
             source = escape(modules[top].instances[previous][1]["SI"][0])
-        for path, text in texts.items():
-            head = re.search(r"\s" + re.escape(escape(flop)) + r"\s*\(", text)
-            if head is None:
-                continue
-            tail = text.index(";", head.end())
-            block = re.sub(r"\.SI\([^)]*\)", f".SI({source})", text[head.end():tail])
-            texts[path] = text[:head.end()] + block + text[tail:]
-            print(f"recipe: {action} chain {chain} at flop {position} ({flop}), SI from {source}")
-            break
-        else:
-            fail(f"flop {flop} not found in the netlist")
+        texts = replace_pin(texts, flop, "SI", source)
+        print(f"recipe: {action} chain {chain} at flop {position} ({flop}), SI from {source}")
     edited = []
     for path, text in texts.items():
         target = os.path.join(out_dir, "edited_" + os.path.basename(path))
@@ -457,6 +483,20 @@ def apply_recipe(recipe, netlists, modules, top, chains, out_dir):
             handle.write(text)
         edited.append(target)
     return edited
+
+
+def replace_pin(texts, instance, pin, source):
+    """Connect one pin of an instance to another net, in the file that holds the instance."""
+    for path, text in texts.items():
+        head = re.search(r"\s" + re.escape(escape(instance)) + r"\s*\(", text)
+        if head is None:
+            continue
+        tail = text.index(";", head.end())
+        block = re.sub(r"\." + pin + r"\([^)]*\)", f".{pin}({source})", text[head.end():tail])
+        edited = dict(texts)
+        edited[path] = text[:head.end()] + block + text[tail:]
+        return edited
+    fail(f"instance {instance} not found in the netlist")
 
 
 def escape(name):
@@ -539,10 +579,15 @@ def main():
         if index in reported and reported[index] != flops and not (top == "smc_top" and index >= 5):
             problems.append(f"chain {index} holds {flops} flops, the flow's chain list says {reported[index]}")
         expected[index] = (flops, inversions % 2)
-    scan_flops = count_cells(modules, top, SCAN_FLOP)
+    # Spare flops stay off the chains with every input on their cluster's tie cell.
+    spares, loose_spares = spare_flops(modules, top)
+    scan_flops = count_cells(modules, top, SCAN_FLOP) - len(spares)
     on_chains = sum(chain[1] for chain in chains)
     other_flops = count_cells(modules, top, re.compile(r"^(DFF|DHL|DLL|ASYNC)"))
-    print(f"scan flops {scan_flops}, on chains {on_chains}, other sequential cells {other_flops}")
+    print(f"scan flops {scan_flops}, on chains {on_chains}, spare scan flops {len(spares)}, "
+          f"other sequential cells {other_flops}")
+    for spare, pins in loose_spares:
+        problems.append(f"spare flop {spare} has {' '.join(pins)} off its tie cell")
     if on_chains != scan_flops:
         problems.append(f"{scan_flops - on_chains} scan flops not reached from a scan input")
 

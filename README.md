@@ -123,7 +123,11 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
   error bound.
 - `make` builds every level through placement with the partition views and
   pictures; `make place LEVEL=smc_engine` builds one level.
-- `make scan-flush LEVEL=...` flushes every chain of a placed level.
+- `make scan-flush LEVEL=...` flushes every chain of a placed level. The
+  spare flops, which are on no chain, are counted apart and must have every
+  input on a tie cell. `make scan-flush-cut`, `make scan-flush-bypass` and
+  `make scan-flush-spare` show it failing on a cut chain, a skipped flop and a
+  clocked spare flop.
 - `make route gds views LEVEL=...` takes a level through the clock tree,
   global and detailed routing (each saved, so a change to the second reruns
   only it), the timing ECO (where `ROUTE_ECO` is on), fill, GDS and, for a
@@ -146,8 +150,11 @@ Verilator 5, Icarus Verilog 12 or later, KLayout and Python 3 with NumPy.
   the four-state check, the netlist bench and the SLVT share check on the
   routed netlists. The two
   partitions are built side by side, their sign-off runs beside the top's
-  flow, and the own checks beside the top's sign-off. It takes about four
-  and a half hours and stays out of CI.
+  flow, and the own checks beside the top's sign-off. It ends with a
+  `SIGNOFF` line for each level and `OWN CHECKS PASS`, or `OWN CHECKS FAIL`
+  with the names of the failed checks. The planted-fault targets in it print
+  their check's lines behind `planted fault |`, since the check must fail
+  there. It takes about four and a half hours and stays out of CI.
 - `make vt-share` holds every level's final netlist to the 35% SLVT limit;
   `make vt-share-fault` shows it failing on a planted netlist.
 - `make port-slack` reports the worst setup and hold slack at each port group
