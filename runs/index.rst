@@ -28,7 +28,9 @@ limit, run by ``make signoff`` from a clean clone) and :doc:`signoff-slvt`
 (that ``make signoff`` finished at a later commit, with the top's SLVT share
 on its final netlist) and :doc:`spare-cells` (spare cells at every level and
 pin limits in the partitions' views, both partitions rebuilt and signed off,
-the top through global routing).
+the top through global routing) and :doc:`signoff-spares` (the scan flush
+that counts spare flops apart, and ``make signoff`` with spare cells at every
+level).
 
 From :doc:`partition-route` on, slack is from the routed database with its own
 extraction, one mode and corner a session, and area is the routed cell and
@@ -452,6 +454,34 @@ area after the stage, macros excluded.
      - not run
      - 85,911 at placement, with banks and partitions (56.6%)
 
+   * - :doc:`signoff-spares`
+     - smc_engine
+     - GDS and views, signed off
+     - +39.8
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 6,236.9 (54.0%)
+   * - :doc:`signoff-spares`
+     - smc_expander
+     - GDS and views, signed off
+     - +56.7
+     - 0
+     - +3.3 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 5,919.4 (51.8%)
+   * - :doc:`signoff-spares`
+     - smc_top
+     - GDS, all checks but the record passed
+     - +18.7 (sign-off)
+     - 0
+     - +0.46 (FF, shift, sign-off)
+     - 0
+     - 0 (router)
+     - 86,789 with banks and partitions (57.1%)
+
 .. toctree::
    :hidden:
 
@@ -475,3 +505,4 @@ area after the stage, macros excluded.
    slvt-share
    signoff-slvt
    spare-cells
+   signoff-spares

@@ -20,13 +20,15 @@ four-state check passed on the same build (run record "Release 1.0").
 
 Since the release, the flow adds the spare cells of the specification's
 section "ECO readiness" at every level and writes slew and load limits into
-the partitions' timing views (run record "Spare cells"). Both partitions were
-rebuilt with them and gave SIGNOFF PASS (engine setup +39.8 ps and hold
-+3.6 ps, expander +56.7 ps and +3.3 ps, utilization 54.0% and 51.8%). The top
-was built with them through global routing only, where it misses setup by
-24.3 ps on the path from `core_settle[2]` to the crossbar's response clock
-gates (the release met it by +0.2 ps there). It has not been routed or signed
-off with spare cells. The table below gives the release's figures.
+the partitions' timing views (run record "Spare cells"). `make signoff` at
+commit 949bd74 rebuilt every level with them (run record "Sign-off with spare
+cells"). Both partitions gave SIGNOFF PASS (engine setup +39.8 ps and hold
++3.6 ps, expander +56.7 ps and +3.3 ps, utilization 54.0% and 51.8%), and every
+own check passed. The top passed every check but its record, since its cell
+area grew by the spare cells (5,231.1 um2 against the release's 4,714.6),
+with setup +18.7 ps and hold +0.46 ps (shift mode, FF). Until the top's record
+is renewed, release 1.0 stays the signed-off design. The table below gives
+the release's figures.
 
 ## Targets
 
