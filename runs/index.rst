@@ -474,7 +474,8 @@ area after the stage, macros excluded.
      - 5,919.4 (51.8%)
    * - :doc:`signoff-spares`
      - smc_top
-     - GDS, all checks but the record passed
+     - GDS, every check but the record passed, then SIGNOFF PASS with the
+       record written
      - +18.7 (sign-off)
      - 0
      - +0.46 (FF, shift, sign-off)

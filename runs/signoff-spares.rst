@@ -145,8 +145,19 @@ shift mode (``scan_in[1]`` into a crossbar response flop's scan input), port
 skew 34.5 ps of 47.05, clock slew at TT 44.1 ps, data slew at SS 0.295 ns,
 IR drop 1.17% (VDD) and 1.01% (VSS), power 245.5 mW at TT.
 
-A run of the top's sign-off with ``--record`` on the same build renews the
-record.
+The top's sign-off then ran again on the same build with ``--record``
+(04:00 to 05:17, 10 jobs). Every group passed with the same figures, and the
+record group wrote them to ``runs/signoff.csv`` without comparing them:
+
+.. code-block:: text
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS smc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's rows changed in cell area (4,714.62 to 5,231.06 um2), setup slack
+(0.014652 to 0.018693 ns), hold slack (0.005751 to 0.000457 ns), power
+(245.67 to 245.502 mW) and wire length (1,070,355 to 1,080,460 um). No
+``make signoff`` has yet compared a build against the new record.
 
 Own checks
 ----------

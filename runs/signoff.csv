@@ -35,18 +35,18 @@ smc_top,bench_read_latency_max,4
 smc_top,bench_read_latency_min,4
 smc_top,bench_rotation_cordics,1
 smc_top,bench_tone_cycles,495.19
-smc_top,cell_area_um2,4714.62
+smc_top,cell_area_um2,5231.06
 smc_top,core_area_um2,151913
 smc_top,die_area_um2,152758
 smc_top,excepted_endpoints,434
 smc_top,exceptions,22
-smc_top,hold_slack_ns,0.005751
+smc_top,hold_slack_ns,0.000457
 smc_top,max_delays_ns,0.941
 smc_top,period_ns,0.941
-smc_top,power_mw,245.67
+smc_top,power_mw,245.502
 smc_top,read_latency_spread,0
-smc_top,setup_slack_ns,0.014652
+smc_top,setup_slack_ns,0.018693
 smc_top,synth_cells,20986
 smc_top,timed_endpoints,26557
 smc_top,tone_interval_x_cordics,495.19
-smc_top,wire_length_um,1070355
+smc_top,wire_length_um,1.08046e+06

@@ -26,9 +26,11 @@ cells"). Both partitions gave SIGNOFF PASS (engine setup +39.8 ps and hold
 +3.6 ps, expander +56.7 ps and +3.3 ps, utilization 54.0% and 51.8%), and every
 own check passed. The top passed every check but its record, since its cell
 area grew by the spare cells (5,231.1 um2 against the release's 4,714.6),
-with setup +18.7 ps and hold +0.46 ps (shift mode, FF). Until the top's record
-is renewed, release 1.0 stays the signed-off design. The table below gives
-the release's figures.
+with setup +18.7 ps and hold +0.46 ps (shift mode, FF). A second sign-off
+run of the top on the same build, with `--record`, gave SIGNOFF PASS and wrote
+its figures to `runs/signoff.csv` without comparing them. No `make signoff`
+has yet compared the top against that record, so release 1.0 stays the
+signed-off design. The table below gives the release's figures.
 
 ## Targets
 
