@@ -146,7 +146,7 @@ skew 34.5 ps of 47.05, clock slew at TT 44.1 ps, data slew at SS 0.295 ns,
 IR drop 1.17% (VDD) and 1.01% (VSS), power 245.5 mW at TT.
 
 The top's sign-off then ran again on the same build with ``--record``
-(04:00 to 05:17, 10 jobs). Every group passed with the same figures, and the
+(03:56 to 05:17, 10 jobs). Every group passed with the same figures, and the
 record group wrote them to ``runs/signoff.csv`` without comparing them:
 
 .. code-block:: text
